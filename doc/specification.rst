@@ -34,6 +34,11 @@ Modes       ``func``, and ``shift`` (scan shift, both clocks at 4.0 ns)
 Corners     SS, TT and FF, LVT and SLVT cells
 =========== ============================================================
 
+The RTL is frozen at commit b69457a: the files of ``rtl/`` as they stand
+there are the source of both netlists. A later change to ``rtl/`` must give
+its reason in its commit message, taken from a report, a review finding or
+a failing test.
+
 2. Throughput and latency
 =========================
 

@@ -147,10 +147,22 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/route.hash
 	$(call top_run,route,env THREADS=$(TOP_ROUTE_THREADS) $(call top_openroad,top_route.tcl))
 
 # ----------------------------------------------------------------------------
+# Post-route ECO
+# ----------------------------------------------------------------------------
+# Threshold swaps between LVT and SLVT, which keep every cell's outline and
+# pins and so need no routing. Extraction runs in a session of its own.
+
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/9_route.odb $(TOP_SCRIPTS)/top_eco.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(TOP_TILE_CLOCKS)))
+
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/eco.hash
+	$(call top_run,eco_extract,$(call top_openroad,top_eco.tcl))
+	$(call top_run,eco,$(call top_openroad,top_eco.tcl))
+
+# ----------------------------------------------------------------------------
 # Final views and GDS
 # ----------------------------------------------------------------------------
 
-$(eval $(call top_stamp,final,$(TOP_BUILD)/9_route.odb $(TOP_SCRIPTS)/top_final.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(TOP_TILE_CLOCKS)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/9_eco.odb $(TOP_SCRIPTS)/top_final.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(TOP_TILE_CLOCKS)))
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/final.hash
 	$(call top_run,final,$(call top_openroad,top_final.tcl))
@@ -179,7 +191,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.hash
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-cts top-grt top-route top-final top-gds
+.PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-cts top-grt top-route top-eco top-final top-gds
 .PHONY: top-report top-clean
 
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -191,6 +203,7 @@ top-place: $(TOP_BUILD)/6_place.odb
 top-cts: $(TOP_BUILD)/7_cts.odb
 top-grt: $(TOP_BUILD)/8_grt.odb
 top-route: $(TOP_BUILD)/9_route.odb
+top-eco: $(TOP_BUILD)/9_eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -201,4 +214,4 @@ top-report:
 top-clean:
 	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	rm -f $(TOP_BUILD)/*.hash $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.lib $(TOP_BUILD)/1_synth.v
-	rm -f $(TOP_BUILD)/final.* $(TOP_BUILD)/klayout.lyt
+	rm -f $(TOP_BUILD)/final.* $(TOP_BUILD)/eco.spef $(TOP_BUILD)/klayout.lyt

@@ -126,9 +126,14 @@ for {set lane 0} {$lane < 16} {incr lane} {
 set branch_cell BUFx12f_ASAP7_75t_L
 set slice_sinks [dict create]
 set band_sinks {}
+set control_sinks {}
 foreach iterm $clk_sinks {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} continue
+    if {[string match u_control/* [$inst getName]]} {
+        lappend control_sinks $iterm
+        continue
+    }
     set y [microns [[$inst getBBox] yMin]]
     if {$y >= $column_top} {
         lappend band_sinks $iterm
@@ -152,10 +157,22 @@ for {set slice 0} {$slice < 4} {incr slice} {
     move_sinks [dict get $slice_sinks $slice] $tap
     lappend tap_nets $tap
 }
-set band_branch [clock_buffer clk_band_branch $branch_cell [expr {$trunk_x - 6.0}] [expr {$column_top + 2 * $row}] \
-    $sixteenth_net(0)]
-move_sinks $band_sinks $band_branch
-lappend tap_nets $band_branch
+if {[llength $band_sinks]} {
+    set band_branch [clock_buffer clk_band_branch $branch_cell [expr {$trunk_x - 6.0}] [expr {$column_top + 2 * $row}] \
+        $sixteenth_net(0)]
+    move_sinks $band_sinks $band_branch
+    lappend tap_nets $band_branch
+}
+
+# The control stands in the channel of the root, east of it, and takes its
+# branch from the sixteenth one channel up
+if {![llength $control_sinks]} {
+    error "no clock pins of u_control found"
+}
+set control_branch [clock_buffer clk_control_branch $branch_cell [expr {$trunk_x + 6.0}] [channel_y 8] \
+    $sixteenth_net(3)]
+move_sinks $control_sinks $control_branch
+lappend tap_nets $control_branch
 
 # ============================================================================
 # AXI clock
@@ -198,7 +215,9 @@ foreach inst [$block getInsts] {
 # Branch trees
 # ============================================================================
 
-# The tool splits the list at blanks, so the escaped names go unbraced
+# The tool splits the list at blanks, so the escaped names go unbraced.
+# Clusters held to 40 um, or the tool's repair of long clock wires, each
+# doubled the west strip's skew (to about 60 ps) and were left out.
 clock_tree_synthesis \
     -clk_nets [join [lmap net $tap_nets { $net getName }] " "] \
     -root_buf BUFx12f_ASAP7_75t_L \
@@ -218,14 +237,27 @@ estimate_parasitics -placement
 # latest branch is later still, that branch sets the target instead. Pads go
 # in from the tap down: ahead of all loads of a net by its latest load, then
 # ahead of each load alone. Clock gates count as loads, so a gated branch is
-# padded ahead of its gate. aclk is padded to the same target, so that the
-# crossings see only the skew between the two clock pins.
+# padded ahead of its gate.
+#
+# aclk is padded to 60 ps before the target. The arrivals are estimated
+# with the wire of M5, while the trunk is routed on M7: in run top-route-b
+# the tiles' registers came out 69 ps earlier once extracted and the aclk
+# registers 10 ps earlier, so aclk landed 62 ps after clk at SS. aclk's only
+# paths into clk are the sampler table's entries and its reset register.
+# Their hold slack at FF was 53 ps in that run, and the 60 ps taken out at
+# SS are about 35 ps at FF, so aclk is brought level with clk and no
+# further. Estimating every clock net with the wire of M7 instead put the
+# west strip 60 ps late at global route, since its branch trees are routed
+# on M2 to M5.
+
+set aclk_lead 60.0
 
 set pad_cell BUFx2_ASAP7_75t_L
 set pad_count 0
 set balanced {}
 foreach net $tap_nets {
-    if {[string match clk_slice_tap_* [$net getName]] || [$net getName] in {clk_band_branch_out aclk_tap_out}} {
+    if {[string match clk_slice_tap_* [$net getName]]
+        || [$net getName] in {clk_band_branch_out clk_control_branch_out aclk_tap_out}} {
         lappend balanced $net
     }
 }
@@ -336,8 +368,10 @@ set target [expr {max([mean $tile_arrivals], $latest)}]
 puts [format "balance: tile registers at %.1f ps (tile tree %.1f ps), latest branch %.1f ps, target %.1f ps" \
     [mean $tile_arrivals] [tile_latency ss] $latest $target]
 
+set clk_target $target
 foreach net $balanced {
     set before $pad_count
+    set target [expr {[$net getName] eq "aclk_tap_out" ? $clk_target - $aclk_lead : $clk_target}]
     balance_net $net
     puts [format "balance: %-22s %3d pads" [$net getName] [expr {$pad_count - $before}]]
 }
@@ -364,9 +398,11 @@ report_stage cts_raw
 # Input ports count from the register nearest the mean arrival, and OCV
 # on both clock paths, which share no credited part, leaves about 50 ps of
 # hold to repair at FF on every input. That takes several buffers an input,
-# more than the default share of buffers.
+# more than the default share of buffers. The margin of 10 ps covers the
+# hold lost from these estimates to the global route (about 9 ps in run
+# top-grt-e).
 repair_timing -setup -repair_tns 100
-repair_hold -hold_margin 5 -max_buffer_percent 60
+repair_hold -hold_margin 10 -max_buffer_percent 60
 join_fences
 detailed_placement
 estimate_parasitics -placement

@@ -2,7 +2,7 @@
 # top_final.tcl: matsu_tfu final database, netlist, parasitics and reports
 # ============================================================================
 
-set input 9_route.odb
+set input 9_eco.odb
 set tile_tree 1
 set clock_tree_built 1
 source $::env(SCRIPTS)/top_load.tcl

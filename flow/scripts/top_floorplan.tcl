@@ -59,12 +59,17 @@ set tile_pitch   [expr {ceil(($tile_height + $channel_min) / $step_y - 1e-6) * $
 set channel      [expr {$tile_pitch - $tile_height}]
 set column_height [expr {15 * $tile_pitch + $tile_height}]
 
-# The west strip is 20 um rather than the first 15: at 15 um the sampler
+# The west strip is 24 um rather than the first 15: at 15 um the sampler
 # table's fan-out to the four slices, which runs the strip's full height,
-# overflowed its vertical tracks at global route.
-set west_width   [expr {ceil(20.0 / $step_x) * $step_x}]
+# overflowed its vertical tracks at global route, and at 20 um the slice
+# logic beside the tiles' operand pins still overflowed M4 and M6 (18).
+set west_width   [expr {ceil(24.0 / $step_x) * $step_x}]
 set north_height [expr {round(10.0 / $row_height) * $row_height}]
-set die_width    [expr {ceil(($west_width + $tile_width + 3.0) / $site_width - 1e-6) * $site_width}]
+# The east strip is 6 um rather than the first 3: the res_ready tree, the
+# output buffers and the hold buffers of 16 tiles share it, and at 3 um its
+# M4 tracks overflowed at the tiles' corners.
+set east_width   6.0
+set die_width    [expr {ceil(($west_width + $tile_width + $east_width) / $site_width - 1e-6) * $site_width}]
 
 # The core stands one row off the south and north edges, so that the outer
 # rails and their vias stay inside the die. The column starts one grid step
@@ -111,10 +116,50 @@ foreach tile $tiles {
         -orientation R0 -exact
 }
 
-# Rows stay in the channels, the strips and the band only
+# The rails along the tiles' edges get no via stack over the tiles, where
+# the tile's blockage stands, so they would be fed from the strips alone,
+# 194 um away. The row on each such rail is therefore cut over the tile's
+# width and keeps its parts in the strips.
+set edge_rows {}
+foreach lane [array names tile_y] {
+    lappend edge_rows [expr {round(($tile_y($lane) + $tile_height) * $dbu)}] top
+    lappend edge_rows [expr {round($tile_y($lane) * $dbu)}] bottom
+}
+set column_x0 [expr {round($column_x * $dbu)}]
+set column_x1 [expr {round(($column_x + $tile_width) * $dbu)}]
+set cut_count 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set on_edge 0
+    foreach {edge side} $edge_rows {
+        if {($side eq "top" && [$box yMin] == $edge) || ($side eq "bottom" && [$box yMax] == $edge)} {
+            set on_edge 1
+        }
+    }
+    if {!$on_edge || [$box xMin] >= $column_x0 || [$box xMax] <= $column_x1} continue
+    set site   [$row getSite]
+    set width  [$site getWidth]
+    set orient [$row getOrient]
+    set name   [$row getName]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($column_x0 - [$box xMin]) / $width}]
+    set east_x     [expr {[$box xMin] + int(ceil(double($column_x1 - [$box xMin]) / $width)) * $width}]
+    set east_sites [expr {([$box xMax] - $east_x) / $width}]
+    odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $width
+    odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $width
+    incr cut_count
+}
+if {$cut_count != 32} {
+    error "expected 32 rows along the tiles' edges, cut $cut_count"
+}
+
+# Rows stay in the channels, the strips and the band only. They stop 1 um
+# short of the tiles' sides, so that the M4 tracks into the operand pins are
+# not taken by cell pin access: the west strip overflowed M4 there by one
+# at global route without it.
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x 0 -halo_width_y 0
+    -halo_width_x 1.0 -halo_width_y 0
 
 # ============================================================================
 # Pins
@@ -130,7 +175,10 @@ proc tracks {layer axis} {
     return $found
 }
 set m4_tracks [tracks M4 y]
-set m5_tracks [tracks M5 x]
+# North pins keep a free M5 track between neighbours, so only every other
+# track is used: pins on adjacent tracks break the M5 spacing rule.
+set m5_tracks {}
+foreach {track skipped} [tracks M5 x] { lappend m5_tracks $track }
 
 # Port names of one bus, in bit order, or of bits low to high
 proc bus {name {low ""} {high ""}} {
@@ -294,6 +342,7 @@ proc fence {name instances boxes} {
 set half_channel [expr {floor($channel / 2.0 / $row_height) * $row_height}]
 set band_units {}
 foreach unit [lsort -dictionary [array names members]] {
+    if {$unit eq "u_control"} continue
     if {![dict exists $unit_lanes $unit]} {
         lappend band_units {*}$members($unit)
         continue
@@ -312,6 +361,19 @@ set clock_gap_east [expr {ceil(($clock_x + 10.0) / $site_width) * $site_width}]
 fence north_band $band_units [list \
     [list 0 $column_top $clock_gap_west $core_top] \
     [list $clock_gap_east $column_top $die_width $core_top]]
+
+# The control takes res_ready from mid-height on the east edge and tex_valid
+# and tex_last from mid-height on the west edge, and drives res_valid and
+# tex_ready back to both. In the band, 330 um from res_ready, it missed
+# setup by 70 ps at global route, so it stands in the channel between lanes
+# 7 and 8, east of the clock root. The rows along the tiles' edges are cut
+# there, so the fence keeps the seven rows between them.
+if {![info exists members(u_control)]} {
+    error "no cells of u_control found"
+}
+fence control $members(u_control) [list [list \
+    [expr {ceil(($clock_x + 10.0) / $site_width) * $site_width}] [expr {$handshake_low + $row_height}] \
+    [expr {ceil(($clock_x + 50.0) / $site_width) * $site_width}] [expr {$handshake_high - $row_height}]]]
 
 # ============================================================================
 # Checks

@@ -92,8 +92,10 @@ if {$stage eq "gpl"} {
     puts [format "placement density %.3f" $density]
 
     # The placer's own buffering is only an estimate here: buffers that it
-    # kept would join no fence and end up in the channels.
-    global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
+    # kept would join no fence and end up in the channels. The slice logic
+    # beside tile 0's operand pins overflowed M4 at global route (24), so the
+    # placer spreads cells where its congestion estimate is high.
+    global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $density
 
     # ========================================================================
     # Scan chains
@@ -171,13 +173,89 @@ dict for {master port} $ties {
 buffer_ports -inputs -outputs
 join_fences
 
+# ============================================================================
+# res_ready spines
+# ============================================================================
+# res_ready enters at mid-height on the east edge. Gain buffering strung six
+# buffers towards the southern tiles (188 ps against 157 ps available), so
+# two spines run north and south along the east strip instead, each with a
+# repeater halfway that also feeds the next four tiles. A third buffer feeds
+# the control in the channel at mid-height. Repair leaves the spines alone.
+
+# A buffer at (x, y) um that takes over the loads given; returns its input
+proc spine_buffer {name x y input loads {fixed 1}} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    if {$input ne "NULL"} { [$inst findITerm A] connect $input }
+    set output [odb::dbNet_create $::block ${name}_out]
+    [$inst findITerm Y] connect $output
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    if {$fixed} { lappend ::spine_nets $output }
+    lappend ::spine_insts $inst
+    return [$inst findITerm A]
+}
+
+set spine_nets {}
+set spine_insts {}
+set res_port [$block findBTerm res_ready]
+set res_root "NULL"
+foreach iterm [[$res_port getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set res_root [[[$iterm getInst] findITerm Y] getNet] }
+}
+if {$res_root eq "NULL" || [llength [[$res_port getNet] getITerms]] != 1} {
+    error "res_ready does not reach one port buffer"
+}
+
+# Tile pins north to south, and the control's own loads
+set res_tiles {}
+set res_control {}
+foreach iterm [$res_root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        lappend res_tiles [list [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    } else {
+        lappend res_control $iterm
+    }
+}
+if {[llength $res_tiles] != 16} {
+    error "res_ready reaches [llength $res_tiles] tile pins, not 16"
+}
+set res_tiles [lmap entry [lsort -integer -decreasing -index 0 $res_tiles] { lindex $entry 1 }]
+proc pin_y {iterm} {
+    set box [$iterm getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+set strip_x [expr {([[[lindex $tiles 0] getBBox] xMax] + [[$block getDieArea] xMax]) / 2.0 / $dbu}]
+foreach bpin [$res_port getBPins] {
+    set port_y [expr {([[$bpin getBBox] yMin] + [[$bpin getBBox] yMax]) / 2.0 / $dbu}]
+}
+
+set north_far  [spine_buffer res_ready_north_far $strip_x [pin_y [lindex $res_tiles 4]] "NULL" \
+    [lrange $res_tiles 0 3]]
+set north      [spine_buffer res_ready_north $strip_x [expr {$port_y + 1.0}] $res_root \
+    [concat [lrange $res_tiles 4 7] [list $north_far]]]
+set south_far  [spine_buffer res_ready_south_far $strip_x [pin_y [lindex $res_tiles 11]] "NULL" \
+    [lrange $res_tiles 12 15]]
+set south      [spine_buffer res_ready_south $strip_x [expr {$port_y - 1.0}] $res_root \
+    [concat [lrange $res_tiles 8 11] [list $south_far]]]
+spine_buffer res_ready_control $strip_x $port_y $res_root $res_control 0
+global_connect
+foreach object [concat $spine_insts $spine_nets [list $res_root]] { $object setDoNotTouch 1 }
+
 # Gain-based buffering builds trees for the wide nets first (scan_en reaches
 # 5,100 flops along the 400 um strip), where plain repair strings 40 buffers
 # in a row down the strip. It runs before any parasitics are estimated, or
-# it stops with EST-0104.
+# it stops with EST-0104. Extracted slews came out up to 20% above the
+# estimate on the long scan-enable nets, hence the slew margin.
 repair_design -buffer_gain 4.0
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 join_fences
 detailed_placement
 estimate_parasitics -placement
