@@ -214,4 +214,4 @@ top-report:
 top-clean:
 	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	rm -f $(TOP_BUILD)/*.hash $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.lib $(TOP_BUILD)/1_synth.v
-	rm -f $(TOP_BUILD)/final.* $(TOP_BUILD)/eco.spef $(TOP_BUILD)/klayout.lyt
+	rm -f $(TOP_BUILD)/final.* $(TOP_BUILD)/eco.spef $(TOP_BUILD)/matsu_tfu.lef $(TOP_BUILD)/klayout.lyt

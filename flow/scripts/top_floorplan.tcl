@@ -153,13 +153,10 @@ if {$cut_count != 32} {
     error "expected 32 rows along the tiles' edges, cut $cut_count"
 }
 
-# Rows stay in the channels, the strips and the band only. They stop 1 um
-# short of the tiles' sides, so that the M4 tracks into the operand pins are
-# not taken by cell pin access: the west strip overflowed M4 there by one
-# at global route without it.
+# Rows stay in the channels, the strips and the band only
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x 1.0 -halo_width_y 0
+    -halo_width_x 0 -halo_width_y 0
 
 # ============================================================================
 # Pins
