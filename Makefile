@@ -5,7 +5,7 @@
 SHELL  := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all cases model-test test function signoff-lock
+.PHONY: all cases model-test test function signoff-lock signoff
 
 all: tile-place top-place
 
@@ -26,6 +26,7 @@ model-test:
 include tb/bench.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/views.mk
 include signoff/own/own.mk
 
 # ----------------------------------------------------------------------------
@@ -34,6 +35,21 @@ include signoff/own/own.mk
 
 signoff-lock:
 	signoff lock
+
+# Both levels from their sources to GDS and timing views, then a full
+# sign-off run of each, recorded in runs/signoff.csv, and the own checks.
+# Every step runs even when an earlier sign-off is open, and the target
+# fails if any of them failed. It takes several hours and is not part of CI.
+SIGNOFF_THREADS ?= 8
+
+signoff:
+	$(MAKE) --no-print-directory tile-gds tile-abstract TILE_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory top-gds top-abstract THREADS=$(SIGNOFF_THREADS) TOP_ROUTE_THREADS=$(SIGNOFF_THREADS)
+	@status=0; \
+	signoff run signoff/tfu_lane.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	signoff run signoff/matsu_tfu.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_THREADS=$(SIGNOFF_THREADS) || status=1; \
+	exit $$status
 
 # The test command: the same steps as continuous integration
 test:

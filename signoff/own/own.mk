@@ -34,6 +34,7 @@ OWN_TOP_NETLIST  ?= build/signoff/matsu_tfu/layout/final.v
 OWN_TILE_SPEF    ?= build/signoff/tfu_lane/parasitics/{CORNER}.spef
 OWN_TOP_SPEF     ?= build/signoff/matsu_tfu/parasitics/{CORNER}.spef
 OWN_TILE_LIB     ?= build/tfu_lane/tfu_lane_{corner}.lib
+OWN_TOP_LIB      ?= build/matsu_tfu/matsu_tfu_{corner}.lib
 OWN_TILE_ODB     ?= build/tfu_lane/final.odb
 OWN_TOP_ODB      ?= build/matsu_tfu/final.odb
 OWN_CLOCKS       ?= propagated
@@ -53,7 +54,7 @@ OWN_TIMING_ARGS = --tile-netlist $(OWN_TILE_NETLIST) --top-netlist $(OWN_TOP_NET
 # Checks
 # ----------------------------------------------------------------------------
 
-OWN_CHECKS = slvt-share outline x-after-reset scan-shift clock-tree flat-timing
+OWN_CHECKS = slvt-share outline x-after-reset scan-shift clock-tree flat-timing liberty-views ir-spread
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-placed-views
 
@@ -88,6 +89,11 @@ own-flat-timing:
 	$(PYTHON) $(OWN_SCRIPTS)/flat_timing.py $(OWN_TIMING_ARGS) --sdc $(OWN_TOP_SDC) --clocks $(OWN_CLOCKS) \
 	  --out $(OWN_OUT)/flat_timing
 
+own-liberty-views:
+	$(PYTHON) $(OWN_SCRIPTS)/liberty_views.py --tile-netlist $(OWN_TILE_NETLIST) --top-netlist $(OWN_TOP_NETLIST) \
+	  --tile-spef '$(OWN_TILE_SPEF)' --top-spef '$(OWN_TOP_SPEF)' --top-lib '$(OWN_TOP_LIB)' \
+	  --threads $(OWN_THREADS) --timeout $(OWN_TIMEOUT) --out $(OWN_OUT)/liberty_views
+
 # ----------------------------------------------------------------------------
 # Placed views
 # ----------------------------------------------------------------------------
@@ -101,3 +107,5 @@ own-placed-views:
 	  OWN_TILE_LIB=build/tfu_lane/tfu_lane_ss.lib \
 	  timeout $(OWN_TIMEOUT) openroad -no_init -no_splash -exit $(OWN_SCRIPTS)/placed_views.tcl \
 	  > $(OWN_BUILD)/placed/matsu_tfu.log 2>&1 || { tail -20 $(OWN_BUILD)/placed/matsu_tfu.log; exit 1; }
+
+include $(OWN_SCRIPTS)/ir.mk
