@@ -12,7 +12,8 @@ SCRIPTS = pathlib.Path(__file__).parent
 CORNERS = ("SS", "TT", "FF")
 JUDGED = ("SS", "FF")
 VIEW_LIMIT = 10.0
-INFINITE = float("inf")
+INFINITE = own.INFINITE
+number = own.number
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--tile-netlist", required=True)
@@ -38,23 +39,6 @@ def corner_files(corner):
         "OWN_TILE_LIB": args.tile_lib.format(corner=corner.lower()),
         "OWN_TOP_SDC": args.sdc,
     }
-
-
-def number(text):
-    return INFINITE if text == "INF" else float(text)
-
-
-def read_pins(path):
-    """{pin: (setup slack, hold slack)}; every line must parse."""
-    pins = {}
-    for line in pathlib.Path(path).read_text().splitlines():
-        match = re.fullmatch(r"(\S+) (INF|-?[\d.]+) (INF|-?[\d.]+)", line)
-        if not match:
-            raise own.CannotRun(f"{path}: unparsed line '{line}'")
-        pins[match.group(1)] = (number(match.group(2)), number(match.group(3)))
-    if not pins:
-        raise own.CannotRun(f"{path} is empty")
-    return pins
 
 
 def read_summary(path):
@@ -116,10 +100,10 @@ def body():
                 failures.append(f"{corner} flat hold slack {hold:.1f} ps")
 
         # Tile pins
-        flat_pins = read_pins(out / f"flat_{corner}.pins")
+        flat_pins = own.read_slacks(out / f"flat_{corner}.pins")
         # The views declare the supplies as plain input pins, which the
         # netlist does not have.
-        view_pins = {pin: slacks for pin, slacks in read_pins(out / f"liberty_{corner}.pins").items()
+        view_pins = {pin: slacks for pin, slacks in own.read_slacks(out / f"liberty_{corner}.pins").items()
                      if group_of(pin) not in ("VDD", "VSS")}
         if set(flat_pins) != set(view_pins):
             raise own.CannotRun(f"{corner}: the two sessions list different tile pins")

@@ -11,7 +11,7 @@ import own
 SCRIPTS = pathlib.Path(__file__).parent
 CORNERS = ("SS", "TT", "FF")
 LIMIT = 10.0
-INFINITE = float("inf")
+INFINITE = own.INFINITE
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--tile-netlist", required=True)
@@ -51,23 +51,6 @@ def write_parent(netlist, target):
     lines.append("  matsu_tfu u_macro (" + ", ".join(f".{name}({name})" for name in names) + ");")
     lines.append("endmodule")
     target.write_text("\n".join(lines) + "\n")
-
-
-def number(text):
-    return INFINITE if text == "INF" else float(text)
-
-
-def read_ports(path):
-    """{port: (setup slack, hold slack)}; every line must parse."""
-    ports = {}
-    for line in pathlib.Path(path).read_text().splitlines():
-        match = re.fullmatch(r"(\S+) (INF|-?[\d.]+) (INF|-?[\d.]+)", line)
-        if not match:
-            raise own.CannotRun(f"{path}: unparsed line '{line}'")
-        ports[match.group(1)] = (number(match.group(2)), number(match.group(3)))
-    if not ports:
-        raise own.CannotRun(f"{path} is empty")
-    return ports
 
 
 def read_latency(path):
@@ -148,9 +131,9 @@ def body():
                     out / f"{side}_{corner}.log", args.timeout, env=dict(env, OWN_SIDE=side))
 
         # Port arcs, judged without derates, with the 5% derates shown
-        groups, one_side = compare(read_ports(out / f"flat_{corner}.ports"), read_ports(out / f"view_{corner}.ports"))
-        derated, _ = compare(read_ports(out / f"flat_{corner}.derated.ports"),
-                             read_ports(out / f"view_{corner}.derated.ports"))
+        groups, one_side = compare(own.read_slacks(out / f"flat_{corner}.ports"), own.read_slacks(out / f"view_{corner}.ports"))
+        derated, _ = compare(own.read_slacks(out / f"flat_{corner}.derated.ports"),
+                             own.read_slacks(out / f"view_{corner}.derated.ports"))
         for item in one_side:
             failures.append(f"{corner} {item} alone")
         worst = ocv_worst = 0.0

@@ -11,8 +11,28 @@ import sys
 import traceback
 
 
+INFINITE = float("inf")
+
+
 class CannotRun(Exception):
     pass
+
+
+def number(text):
+    return INFINITE if text == "INF" else float(text)
+
+
+def read_slacks(path):
+    """{pin or port: (setup slack, hold slack)}; every line must parse."""
+    slacks = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = re.fullmatch(r"(\S+) (INF|-?[\d.]+) (INF|-?[\d.]+)", line)
+        if not match:
+            raise CannotRun(f"{path}: unparsed line '{line}'")
+        slacks[match.group(1)] = (number(match.group(2)), number(match.group(3)))
+    if not slacks:
+        raise CannotRun(f"{path} is empty")
+    return slacks
 
 
 def need(*paths):
