@@ -373,18 +373,29 @@ Region        First size                   Contents
 West strip    15 um wide, full height      Four sample slices, slice *s* beside
                                            tiles 4\ *s* to 4\ *s* + 3
 North band    10 um tall, full width       AXI4-Lite slave, sampler table,
-                                           control unit, reset stage 1, clock
-                                           entry
+                                           clock entry
 Tile column   16 tiles of 203 x 23.5 um    Lanes 0 to 15 stacked north to south,
                                            lane 0 northmost, orientation R0
 Channels      About 2 um, at most 10 um    Leaf clock buffers, reset and scan
-                                           repeaters
+                                           repeaters, and the control unit with
+                                           reset stage 1 in the channel between
+                                           tiles 7 and 8
 East strip    3 um wide                    Output port buffers, ``res_ready``
-                                           tree
+                                           spines
 ============= ============================ =======================================
 
 The placement fence of the north band leaves a gap about 20 um wide around
-the clock entry for the first buffers of the trunk (section 7.1).
+the clock entry for the first buffers of the trunk (section 7.1). The
+control unit has a fence of its own, 40 um wide, east of the clock root in
+the channel between tiles 7 and 8, halfway between the handshake pins on
+the two edges. The rows that run along a tile's north or south edge hold no
+cells over the tile's width, because their rails can take no via from the
+straps above the tile.
+
+Global routing resized the strips. The west strip is 24 um wide, so that
+the slice logic beside the tiles' operand pins fits the horizontal tracks,
+and the east strip is 6 um wide. The macro is 224.6 x 424.7 um (run
+top-grt-f).
 
 6.2 Sizes
 ---------
@@ -525,8 +536,10 @@ off the mean on this kit (Matsu-TFU design review, section 1, finding R16).
 ``aclk`` enters beside ``clk`` and drives a small tree in the north band.
 Its branches are padded to the ``clk`` arrival at the crossing registers
 (section 5.3), so that the crossings see only the skew between the two pins.
-The two pins must arrive within 30 ps of each other (Matsu-TFU interface,
-section 2.1).
+The trees are balanced on an estimate with the wire of M5, in which the
+trunk, routed on M7, reads about 60 ps slower than extracted, so ``aclk``
+is padded to 60 ps short of the estimated ``clk`` target. The two pins must
+arrive within 30 ps of each other (Matsu-TFU interface, section 2.1).
 
 8. Power
 ========

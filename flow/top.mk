@@ -147,12 +147,18 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/route.hash
 	$(call top_run,route,env THREADS=$(TOP_ROUTE_THREADS) $(call top_openroad,top_route.tcl))
 
 # ----------------------------------------------------------------------------
-# Post-route ECO
+# Post-route repair and ECO
 # ----------------------------------------------------------------------------
-# Threshold swaps between LVT and SLVT, which keep every cell's outline and
-# pins and so need no routing. Extraction runs in a session of its own.
+# The nets at the router's last markers are routed again among the others.
+# Then threshold swaps between LVT and SLVT, which keep every cell's outline
+# and pins and so need no routing. Extraction runs in a session of its own.
 
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/9_route.odb $(TOP_SCRIPTS)/top_eco.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(TOP_TILE_CLOCKS)))
+$(eval $(call top_stamp,route_fix,$(TOP_BUILD)/9_route.odb $(TOP_SCRIPTS)/top_route_fix.tcl $(TOP_LOAD),$(TOP_ROUTE_THREADS)))
+
+$(TOP_BUILD)/9_fix.odb: $(TOP_BUILD)/route_fix.hash
+	$(call top_run,route_fix,env THREADS=$(TOP_ROUTE_THREADS) $(call top_openroad,top_route_fix.tcl))
+
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/9_fix.odb $(TOP_SCRIPTS)/top_eco.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(TOP_TILE_CLOCKS)))
 
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/eco.hash
 	$(call top_run,eco_extract,$(call top_openroad,top_eco.tcl))
@@ -191,7 +197,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.hash
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-cts top-grt top-route top-eco top-final top-gds
+.PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-cts top-grt top-route top-route-fix top-eco top-final top-gds
 .PHONY: top-report top-clean
 
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -203,6 +209,7 @@ top-place: $(TOP_BUILD)/6_place.odb
 top-cts: $(TOP_BUILD)/7_cts.odb
 top-grt: $(TOP_BUILD)/8_grt.odb
 top-route: $(TOP_BUILD)/9_route.odb
+top-route-fix: $(TOP_BUILD)/9_fix.odb
 top-eco: $(TOP_BUILD)/9_eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds

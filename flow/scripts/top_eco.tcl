@@ -2,7 +2,7 @@
 # top_eco.tcl: matsu_tfu threshold swaps on the routed database
 # ============================================================================
 
-set input 9_route.odb
+set input 9_fix.odb
 set tile_tree 1
 set clock_tree_built 1
 source $::env(SCRIPTS)/top_load.tcl
