@@ -35,6 +35,7 @@ report_stage eco_before
 # ============================================================================
 
 set swaps {}
+proc microns {value} { return [expr {$value / double($::dbu)}] }
 
 # Logic cells of the top on a path, as database instances. The clock
 # network, registers, clock gates and the tiles stay as they are.
@@ -116,6 +117,104 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     puts [format "eco: hold round %d, %d failing endpoints, %d cells to LVT" $round [llength $ends] $changed]
     if {!$changed} break
+}
+
+# ============================================================================
+# Hold and slew buffers
+# ============================================================================
+# A hold miss that no swap can lengthen, such as a scan link from one flop
+# straight into the next, gets a hold buffer beside its endpoint, at SS as
+# well as at FF. A pin over the slew limit on the routed wires gets a buffer
+# among the failing loads of its net. The fillers come out, the buffers are
+# legalized among the cells, the touched nets lose their wires, and the
+# global and detailed router route them again among the others.
+
+# Each search frees the paths of the one before, so pins are kept as
+# database objects at once
+set endpoints {}
+foreach scene {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 \
+                          -endpoint_path_count 1 -slack_max 0.0] {
+        set iterm [sta::sta_to_db_pin [$path_end pin]]
+        if {$iterm eq "" || $iterm eq "NULL"} {
+            error "a hold endpoint is a port, which this step cannot buffer"
+        }
+        if {$iterm ni $endpoints} { lappend endpoints $iterm }
+    }
+}
+
+# Slew: report lines 'pin limit slew slack (VIOLATED)', loads grouped by net
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set slew_loads [dict create]
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
+    if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isInputSignal]} {
+        error "slew violation at $name, which is no input pin of a cell"
+    }
+    set net [$iterm getNet]
+    if {![dict exists $slew_loads [$net getName]] || $iterm ni [dict get $slew_loads [$net getName]]} {
+        dict lappend slew_loads [$net getName] $iterm
+    }
+}
+puts "eco: [llength $endpoints] hold endpoints and [dict size $slew_loads] nets over the slew limit for buffers"
+
+if {[llength $endpoints] || [dict size $slew_loads]} {
+    remove_fillers
+    set_global_routing_layer_adjustment M2-M7 0.10
+    global_route -start_incremental
+    unset_dont_use $hold_cells
+    set touched {}
+    set count 0
+    foreach iterm $endpoints {
+        set net [$iterm getNet]
+        set box [$iterm getBBox]
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net [$net getName] -load_pins [list [$iterm getName]] \
+            -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+            -buffer_name hold_eco_[incr count] -net_name hold_eco_net
+        lappend touched $net [$iterm getNet]
+    }
+    set_dont_use $hold_cells
+    dict for {name loads} $slew_loads {
+        set x 0.0
+        set y 0.0
+        foreach iterm $loads {
+            set box [$iterm getBBox]
+            set x [expr {$x + [microns [$box xMin]] / [llength $loads]}]
+            set y [expr {$y + [microns [$box yMin]] / [llength $loads]}]
+        }
+        set net [$block findNet $name]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $name -load_pins [lmap iterm $loads { $iterm getName }] \
+            -location [list $x $y] -buffer_name hold_eco_[incr count] -net_name hold_eco_net
+        lappend touched $net [[lindex $loads 0] getNet]
+    }
+
+    # Only the new buffers move: every routed cell is locked meanwhile
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_eco_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    join_fences
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    if {![design_is_routed]} {
+        error "nets are left unrouted after the hold buffers"
+    }
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    global_connect
+    check_legal
+    check_supplies
+    puts "eco: $count buffers"
 }
 
 # ============================================================================
