@@ -16,11 +16,10 @@ footprint a cycle from the texture cache on its west edge and returns one
 sixteen hardened lane tiles (``tfu_lane``) and a control top, and holds no
 SRAM. One copy is placed beside each shader core.
 
-The first floorplan is about 221 x 425 um (Matsu-TFU specification,
-section 6.2). The outline of the current run is in the run records.
-
-The design is at placement. Routing, the GDS and the Liberty views of the
-routed macro come later, and the macro is not signed off.
+The macro is 224.6 x 424.7 um (Matsu-TFU specification, section 6.1). It
+is routed, its GDS holds the sixteen tile layouts, and its views are
+written from the routed database. It is not signed off: the open items of
+its last sign-off run are listed in the README.
 
 2. Views
 ========
@@ -30,21 +29,28 @@ The views that the chip needs are listed below with their present state.
 ================ ============= ================================================
 View             Variants      State
 ================ ============= ================================================
-GDS                            Not yet produced, follows routing
-LEF                            Not yet produced, follows routing
-Liberty          SS, TT, FF    Not yet produced, written from the routed macro
-Netlist                        Synthesized netlists of the top and the tile.
-                               Routed netlists not yet produced
-SPEF                           Not yet produced, follows routing
-SDC              func, shift   Constraints of the macro's own runs. Hand-off
-                               copy not yet produced
-Pin-order file                 Not yet produced
+GDS                            ``final.gds``, the top with the tile GDS merged
+LEF                            ``matsu_tfu.lef``, pins and blockages of the
+                               routed macro, M1 to M9 blocked over the core
+Liberty          SS, TT, FF    ``matsu_tfu_{ss,tt,ff}.lib``, func mode, one
+                               corner a session
+Netlist                        ``final.v`` of the top and of the tile
+SPEF                           ``final.spef`` of the top and of the tile, one
+                               extraction each
+SDC              func, shift   ``constraints/matsu_tfu.sdc``, the mode chosen
+                               by ``SIGNOFF_MODE``
+Pin-order file                 Not produced; the LEF gives every pin
 ================ ============= ================================================
 
-The Liberty views carry port arcs and clock latency, and must agree with
-flat timing of the routed macro within 10 ps at every corner (Matsu-TFU
-specification, section 10.4). They do not contain the paths between the
-two clock pins (section 4).
+Every view is built by ``make signoff`` into ``build/matsu_tfu`` and
+``build/tfu_lane``. The Liberty views carry port arcs and clock latency,
+and must agree with flat timing of the routed macro within 10 ps at every
+corner (Matsu-TFU specification, section 10.4). Two kinds of arc miss that
+limit, as measured by the own check ``liberty_views``. Each output has one
+clock-to-output value, the late one, so output hold in the view is 12 to
+33 ps optimistic. The scan inputs into the tiles follow the tile views,
+whose check arcs do not vary with slew. The views do not contain the paths
+between the two clock pins (section 4).
 
 3. Pins
 =======
@@ -87,7 +93,7 @@ made on the chip's own clock arrival at the two pins.
 Inside the macro the insertion delay of either clock is at most 595 ps from
 the pin to any flop at SS, and the skew is within 100 ps. The chip balances
 the macro against the texture cache and the shader core, with the clock
-latency of the Liberty views once they exist.
+latency of the Liberty views.
 
 5. Port timing
 ==============

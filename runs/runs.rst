@@ -127,6 +127,68 @@ Records of the runs that decided something are listed below the table.
      - 21,772
      - 3,620
 
+   * - top-grt-c
+     - dbc78de, changed
+     - global route
+     - -63.6
+     - n/a
+     - -21.2
+     - 24
+     - n/a
+     - 21,278
+     - 3,558
+   * - top-grt-d
+     - dbc78de, changed
+     - global route
+     - -58.7
+     - -12,973
+     - -5.3
+     - 18
+     - n/a
+     - 22,067
+     - 3,658
+   * - top-grt-e
+     - dbc78de, changed
+     - global route
+     - -70.1
+     - -10,210
+     - -4.2
+     - 12
+     - n/a
+     - 21,860
+     - 3,637
+   * - top-grt-f
+     - dcbe324
+     - global route
+     - -45.6
+     - -11,644
+     - 3.2
+     - 1
+     - n/a
+     - 22,554
+     - 3,703
+   * - top-grt-g
+     - 1687bda
+     - global route
+     - -44.3
+     - -7,050
+     - 4.2
+     - 5
+     - n/a
+     - 22,793
+     - 3,732
+
+   * - top-route-f
+     - dcbe324 to f8c62b1
+     - sign-off (SIGNOFF FAIL)
+     - 1.5
+     - 0
+     - -2.9 at SS, 0.8 at FF
+     - 1
+     - 16 (deck)
+     - 22,557
+     - 3,704
+
 Records:
 
 - first-synthesis.rst: cell count at the first synthesis and the lane count.
@@ -136,3 +198,5 @@ Records:
   sign-off run.
 - matsu_tfu-route.rst: the top's clock tree and routes on the routed tile's
   views.
+- matsu_tfu-closure.rst: the top's global routes c to g, the route of run
+  f, its repair, the ECO and the sign-off run.
