@@ -47,8 +47,8 @@ Every view is built by ``make signoff`` into ``build/matsu_tfu`` and
 and must agree with flat timing of the routed macro within 10 ps at every
 corner (Matsu-TFU specification, section 10.4). Two kinds of arc miss that
 limit, as measured by the own check ``liberty_views``. Each output has one
-clock-to-output value, the late one, so output hold in the view is 12 to
-33 ps optimistic. The scan inputs into the tiles follow the tile views,
+clock-to-output value, the late one, so output hold in the view is 24 to
+29 ps optimistic at SS. The scan inputs into the tiles follow the tile views,
 whose check arcs do not vary with slew. The views do not contain the paths
 between the two clock pins (section 4).
 
