@@ -239,7 +239,12 @@ ir          2.79% on VDD and 2.43% on VSS at the points where each tile's
 
 The pending file was then checked with ``signoff run --only
 slack,electrical,ir,routing,lvs,clocks``, which is no sign-off, into a
-folder of its own.
+folder of its own. Routing, lvs and clocks passed, and slack, electrical
+and ir stayed open on their rows:
+
+::
+
+   SIGNOFF PARTIAL matsu_tfu (not signed off): 3 passed; open: ir, slack, electrical
 
 5. Own checks
 =============
