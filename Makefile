@@ -27,6 +27,7 @@ include tb/bench.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/views.mk
+include flow/handoff.mk
 include signoff/own/own.mk
 
 # ----------------------------------------------------------------------------
@@ -36,8 +37,9 @@ include signoff/own/own.mk
 signoff-lock:
 	signoff lock
 
-# Both levels from their sources to GDS and timing views, then a full
-# sign-off run of each, recorded in runs/signoff.csv, and the own checks.
+# Both levels from their sources to GDS and timing views, the hand-off
+# views in build/views, then a full sign-off run of each, recorded in
+# runs/signoff.csv, and the own checks.
 # Every step runs even when an earlier sign-off is open, and the target
 # fails if any of them failed. It takes several hours and is not part of CI.
 SIGNOFF_THREADS ?= 8
@@ -45,6 +47,7 @@ SIGNOFF_THREADS ?= 8
 signoff:
 	$(MAKE) --no-print-directory tile-gds tile-abstract TILE_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory top-gds top-abstract THREADS=$(SIGNOFF_THREADS) TOP_ROUTE_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory views
 	@status=0; \
 	signoff run signoff/tfu_lane.toml -j $(SIGNOFF_THREADS) --record || status=1; \
 	signoff run signoff/matsu_tfu.toml -j $(SIGNOFF_THREADS) --record || status=1; \

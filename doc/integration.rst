@@ -14,124 +14,306 @@ ASAP7 hard macro for a core clock of 889 ps at SS. It takes one quad
 footprint a cycle from the texture cache on its west edge and returns one
 512-bit result word a quad to the shader core on its east edge. It contains
 sixteen hardened lane tiles (``tfu_lane``) and a control top, and holds no
-SRAM. One copy is placed beside each shader core.
+SRAM. The chip places 64 copies, one beside each shader core.
 
-The macro is 224.6 x 424.7 um (Matsu-TFU specification, section 6.1). It
-is routed, its GDS holds the sixteen tile layouts, and its views are
-written from the routed database. It is not signed off: the open items of
-its last sign-off run are listed in the README.
+The macro is 224.640 x 424.710 um (Matsu-TFU specification, section 6.1).
+It is routed, its GDS holds the sixteen tile layouts, and its views are
+written from the routed database. The run of record is top-route-f, and
+every figure below comes from it unless another run is named. The macro is
+not signed off. The open items of its last sign-off run are listed in
+section 12.
 
 2. Views
 ========
 
-The views that the chip needs are listed below with their present state.
+``make views`` collects the views of the run of record in ``build/views``,
+and ``make signoff`` builds them after the macro's Liberty views. The files
+are listed below.
 
-================ ============= ================================================
-View             Variants      State
-================ ============= ================================================
-GDS                            ``final.gds``, the top with the tile GDS merged
-LEF                            ``matsu_tfu.lef``, pins and blockages of the
-                               routed macro, M1 to M9 blocked over the core
-Liberty          SS, TT, FF    ``matsu_tfu_{ss,tt,ff}.lib``, func mode, one
-                               corner a session
-Netlist                        ``final.v`` of the top and of the tile
-SPEF                           ``final.spef`` of the top and of the tile, one
-                               extraction each
-SDC              func, shift   ``constraints/matsu_tfu.sdc``, the mode chosen
-                               by ``SIGNOFF_MODE``
-Pin-order file                 Not produced; the LEF gives every pin
-================ ============= ================================================
+======================================= ==========================================
+File                                    Content
+======================================= ==========================================
+``matsu_tfu.gds``                       The macro, with the sixteen tile layouts
+                                        merged
+``matsu_tfu.lef``                       Outline, pins and blockages of the routed
+                                        macro
+Liberty views                           Timing models at SS, TT and FF (section 7)
+``matsu_tfu.v``                         Netlist of the macro, with the sixteen
+                                        instances of ``tfu_lane``
+``tfu_lane.v``                          Netlist of the tile
+``matsu_tfu.spef``, ``tfu_lane.spef``   Parasitics of the macro's top and of the
+                                        tile, one extraction each, since the kit
+                                        has one RC set
+``matsu_tfu_func.sdc``,                 Constraints of each mode, written by the
+``matsu_tfu_shift.sdc``                 timer
+``tfu_lane.gds``, ``tfu_lane.lef``      Layout and abstract of the tile
+``matsu_tfu_pins.txt``                  Pin order (section 3)
+======================================= ==========================================
 
-Every view is built by ``make signoff`` into ``build/matsu_tfu`` and
-``build/tfu_lane``. The Liberty views carry port arcs and clock latency,
-and must agree with flat timing of the routed macro within 10 ps at every
-corner (Matsu-TFU specification, section 10.4). Two kinds of arc miss that
-limit, as measured by the own check ``liberty_views``. Each output has one
-clock-to-output value, the late one, so output hold in the view is 24 to
-29 ps optimistic at SS. The scan inputs into the tiles follow the tile views,
-whose check arcs do not vary with slew. The views do not contain the paths
-between the two clock pins (section 4).
+Each SDC file is written by OpenSTA (``write_sdc``) after the macro's own
+constraints have been read with the mode set, on the routed macro with its
+parasitics and all three corners loaded. Every clock, port delay and case
+analysis is resolved, and nothing is sourced. Times are in ps and loads in
+fF, the units of the kit's Liberty. The port delays count from the clock
+pin of the register nearest the mean clock arrival at every corner
+(``-reference_pin``), which is inside the macro, so these files serve
+timing of the macro's netlist with its parasitics and not of the Liberty
+model. The build checks that each file holds both clocks, the case analysis
+of ``scan_en`` and a minimum and a maximum delay at every port. Read back in
+OpenSTA on the netlist and SPEF of the hand-off at SS, the ``func`` file
+gives a setup slack of +1.5 ps, as the sign-off run did.
+
+The pin-order file is written by ``flow/scripts/pin_order.tcl`` from the
+routed database. Its committed copy, ``views/matsu_tfu_pins.txt``, is held
+equal to the one built from the layout by sign-off's ``rebuilt`` check.
 
 3. Pins
 =======
 
-The pin sides and layers are given below. The positions are in the
-Matsu-TFU specification, section 6.3.
+The pin groups are listed below by edge. Offsets are in um from the
+macro's south-west corner to the pin's centre, along y on the west and east
+edges and along x on the north edge. No pin is on the south edge.
 
-================================ ====== ======
-Pins                             Edge   Layer
-================================ ====== ======
-``tex_*``                        West   M4
-``res_*``                        East   M4
-``s_axi_*``                      North  M5
-Clocks and resets                North  M5
-Scan ports                       North  M5
-``VDD``, ``VSS``                 Area   M9
-================================ ====== ======
+====== ====== ============================================ ======= =================
+Edge   Layer  Pins                                         Count   Offsets
+====== ====== ============================================ ======= =================
+West   M4     ``tex_*``                                    1,280   2.316 to 414.396
+East   M4     ``res_*``                                    514     2.508 to 414.108
+North  M5     ``scan_in``, ``scan_out``                    112     1.260 to 222.252
+North  M5     ``s_axi_*``                                  98      25.644 to 114.924
+North  M5     ``aclk``, ``clk``, ``rst_n``, ``aresetn``,   5       120.684 to 123.180
+              ``scan_en``
+West,  M8     Ends of the ``VDD`` and ``VSS`` straps       40 an   Section 4
+east                                                       edge
+Area   M9     ``VDD`` and ``VSS`` straps                   21      Section 4
+====== ====== ============================================ ======= =================
+
+The pin-order file gives every signal pin and supply strap with its edge,
+layer and offset, in order along each edge. The macro routes on M1 to M7
+and uses M8 and M9 for its supply grid.
+
+3.1 Footprint and result links
+------------------------------
 
 Lane group *i* (``tex_texel[64i+63:64i]``, and for *i* = 4\ *s* the request
 fields of sample *s*) and ``res_data[32i+31:32i]`` share the vertical span
-of tile *i*, with lane 0 northmost. ``tex_valid``, ``tex_ready``,
-``res_valid`` and ``res_ready`` are at mid-height. The macro routes on M1 to
-M7 and uses M8 and M9 for its supply grid.
+of tile *i*, with lane 0 northmost. The spans are listed below as offsets
+in um from the south edge, with the number of west pins in each group.
 
-4. Clocks
+==== ==================== ============================ ====================
+Tile Tile span            West pins                    East pins
+==== ==================== ============================ ====================
+0    390.960 to 414.450   126, 391.020 to 414.396      391.308 to 414.108
+1    365.040 to 388.530   64, 365.196 to 388.380       365.388 to 388.188
+2    339.120 to 362.610   64, 339.276 to 362.460       339.468 to 362.268
+3    313.200 to 336.690   64, 313.356 to 336.540       313.548 to 336.348
+4    287.280 to 310.770   126, 287.340 to 310.716      287.628 to 310.428
+5    261.360 to 284.850   64, 261.516 to 284.700       261.708 to 284.508
+6    235.440 to 258.930   64, 235.596 to 258.780       235.788 to 258.588
+7    209.520 to 233.010   64, 209.676 to 232.860       209.868 to 232.668
+8    183.600 to 207.090   126, 183.660 to 207.036      183.948 to 206.748
+9    157.680 to 181.170   64, 157.836 to 181.020       158.028 to 180.828
+10   131.760 to 155.250   64, 131.916 to 155.100       132.108 to 154.908
+11   105.840 to 129.330   64, 105.996 to 129.180       106.188 to 128.988
+12   79.920 to 103.410    126, 79.980 to 103.356       80.268 to 103.068
+13   54.000 to 77.490     64, 54.156 to 77.340         54.348 to 77.148
+14   28.080 to 51.570     64, 28.236 to 51.420         28.428 to 51.228
+15   2.160 to 25.650      64, 2.316 to 25.500          2.508 to 25.308
+==== ==================== ============================ ====================
+
+West pins stand 0.336 to 0.384 um apart, and 0.144 to 0.192 um in the four
+groups that carry request fields. East pins stand 0.720 to 0.768 um apart.
+The handshakes and the footprint's own fields (``tex_level``,
+``tex_probe`` and ``tex_last``) are at mid-height, between tiles 7 and 8.
+``tex_last`` to ``tex_valid`` lie at 207.276 to 209.340 um on the west
+edge, and ``res_ready`` at 207.708 um and ``res_valid`` at 208.908 um on
+the east edge.
+
+The texture cache abuts the west edge and the shader core the east edge.
+Each places its pins of the link on M4 at the same offsets as the macro's,
+so that every wire crosses the gap straight on its track, and keeps the
+registers of the link near those pins. The port budgets (section 6) leave
+400 ps outside the macro for the footprint link and 445 ps for the result
+link.
+
+3.2 North edge
+--------------
+
+The north pins are grouped as below, with offsets in um from the west
+edge. Chain *k* of tile *i* (*k* = 0 to 2) is chain 3\ *i* + *k* of the
+macro. Its ports stand above the ends of the *k*-th third of the tiles'
+width, in the order of the tiles.
+
+============================================ ===================
+Pins                                         Offsets
+============================================ ===================
+``scan_in``, then ``scan_out`` of chains 48  1.260 to 22.860
+to 55
+``scan_in[3i]``                              20.460 to 31.884
+``s_axi_*``                                  25.644 to 114.924
+``scan_out[3i]``                             81.324 to 92.556
+``scan_in[3i+1]``                            85.356 to 96.684
+``aclk``, ``clk``, ``rst_n``, ``aresetn``,   120.684 to 123.180
+``scan_en``, in this order
+``scan_out[3i+1]``                           146.124 to 157.356
+``scan_in[3i+2]``                            150.156 to 161.484
+``scan_out[3i+2]``                           210.924 to 222.252
+============================================ ===================
+
+4. Placement in the array
+=========================
+
+The macro is placed in orientation R0 only, so that the footprint link
+faces west, the result link faces east and the supply straps keep the
+phase given below. Its M8 and M9 straps are listed below, as centres from
+the south-west corner in um. Every strap is 1.6 um wide, and the two
+supplies alternate every 10.8 um.
+
+===== ========== ======= ============================ ============================ =========================
+Layer Direction  Pitch   VSS                          VDD                          Extent
+===== ========== ======= ============================ ============================ =========================
+M9    Vertical   21.6    x = 2.0 + 21.6 *k*,          x = 12.8 + 21.6 *k*,         y = 0.261 to 424.449,
+                         *k* = 0 to 10                *k* = 0 to 9                 pins over their length
+M8    Horizontal 21.6    y = 2.27 + 21.6 *k*,         y = 13.07 + 21.6 *k*,        Full width, pins at the
+                         *k* = 0 to 19                *k* = 0 to 19                west and east edges
+===== ========== ======= ============================ ============================ =========================
+
+The chip's M8 and M9 grids over the array use the same pitch of 21.6 um and
+the same phase, and every copy's origin lies on a multiple of 21.6 um from
+the grid's origin in both directions. The M9 straps of copies one above the
+other then meet across the gap on the same x, and the M8 straps of copies
+side by side meet at the same y. The pitch from copy to copy is at least
+237.6 um side by side (a gap of 12.96 um) and 432.0 um one above the other
+(a gap of 7.29 um). A pitch that is an odd multiple of 10.8 um
+would put a ``VDD`` strap on a ``VSS`` strap. The width of each gap is set
+by what the chip places in it, the texture cache and the shader core
+beside the macro and the routes to the north pins above it.
+
+The LEF blocks M1 to M9 and the threshold-voltage layers over the whole
+outline above y = 0.243 um, so the chip neither places nor routes over the
+macro and reaches it only at its pins. The macro's M1 and M2 rails end on
+the west and east edges as pins of the supplies, ``VSS`` at y = 0.27 +
+0.54 *n* and ``VDD`` at y = 0.54 + 0.54 *n* um. Rows of the chip that abut
+those edges must carry the same supply at each height, or end short of the
+edge. The strip below y = 0.243 um is left open in the LEF, while the
+macro's first ``VSS`` rail lies at y = 0.261 to 0.279 um, so the chip keeps
+that strip free of metal.
+
+5. Clocks
 =========
 
 ``clk`` (889 ps) and ``aclk`` (1,778 ps, rising with every other rising edge
 of ``clk``) enter on the north edge above the centre line of the tile
-column, ``aclk`` just west of ``clk``. The macro times every path between
-the two clocks as synchronous, with 30 ps added to the uncertainty for the
-skew between the pins.
+column, ``aclk`` at 120.684 um and ``clk`` at 121.452 um from the west
+edge. The macro times every path between the two clocks as synchronous,
+with 30 ps added to the uncertainty for the skew between the pins.
 
-The chip must check that the two clock pins arrive within 30 ps of each
+The chip must bring the two clocks to their pins within 30 ps of each
 other at every corner (Matsu-TFU interface, section 2.1). The Liberty model
-has port arcs but not the paths between the two clock pins, so a chip-level
-timing run on the model cannot show a violation of this skew. The check is
-made on the chip's own clock arrival at the two pins.
+has port arcs but not the paths between the two clock pins, so a
+chip-level timing run on the model cannot show a violation of this skew.
+The check is made on the chip's own clock arrival at the two pins.
 
-Inside the macro the insertion delay of either clock is at most 595 ps from
-the pin to any flop at SS, and the skew is within 100 ps. The chip balances
-the macro against the texture cache and the shader core, with the clock
-latency of the Liberty views.
+The chip balances the macro against the texture cache and the shader core
+on the clock arrival at the macro's registers. The arrivals are listed
+below in ps from the pin. The mean is taken over the top's own registers,
+midway between early and late with 5% OCV, as the sign-off run measured
+it, and the port budgets count from it. The earliest and latest registers,
+the tiles' registers included, are without OCV, from the own check
+``liberty_views``.
 
-5. Port timing
+====== ========= ========= ========= ========== ========== ==========
+Corner ``clk``   ``clk``   ``clk``   ``aclk``   ``aclk``   ``aclk``
+       mean      earliest  latest    mean       earliest   latest
+====== ========= ========= ========= ========== ========== ==========
+SS     457.6     413.8     474.4     460.2      435.8      465.3
+TT     353.8     319.8     367.3     337.0      319.4      340.8
+FF     293.9     265.5     306.0     265.0      251.6      268.3
+====== ========= ========= ========= ========== ========== ==========
+
+Inside the macro the insertion delay of either clock is at most 595 ps
+from the pin to any flop at SS with OCV, and the skew is within 100 ps. The
+own check ``clock_tree`` measured 508 ps of insertion and 37 ps of skew at
+SS, with the registers on port paths within 16 ps of the mean.
+
+6. Port timing
 ==============
 
 The port budgets are those of the Matsu-TFU interface, section 6. They are
 given against the mean clock arrival at the macro's registers, which the
 chip aligns with the registers of the texture cache and the shader core when
 it balances the clock. The budgets assume that every input is driven by a
-BUFx4_ASAP7_75t_L and that every output drives 10 fF.
+BUFx4_ASAP7_75t_L and that every output drives 10 fF. ``scan_in[55]`` and
+``scan_out[55]`` are timed against ``aclk`` and every other scan port
+against ``clk``.
 
-6. Resets
+7. Timing views
+===============
+
+This section gives the macro's Liberty views and the way a chip-level
+timer reads them.
+
+8. Resets
 =========
 
 ``rst_n`` (core domain, on ``clk``) and ``aresetn`` (AXI domain, on
 ``aclk``) are synchronous and active low, and each resets its own domain
 alone. The chip drives each as a synchronous input within its port budget.
 A reset of one domain leaves the other running, and no port accepts a
-transfer while the logic behind it is in reset. The behaviour at the ports
-and its cycle counts are in the Matsu-TFU interface, section 5.
+transfer while the logic behind it is in reset.
 
-7. Power
-========
+The behaviour at the ports is summarized below (Matsu-TFU interface,
+section 5). Cycles are ``clk`` cycles. *E* is the first cycle in which
+``rst_n`` is sampled low and *F* the first in which it is sampled high
+again. *A* and *B* are the same for ``aresetn``, which is sampled at the
+``aclk`` edges.
 
-``VDD`` and ``VSS`` are pins on M9 over the whole macro, and the chip grid
-connects to them there. The static drop limit is 3% of the supply on each
-rail, counted from the M9 pins. The macro divides it as 2% for the top and 1%
-for each tile, since the drops of the two levels add. The drop of the chip
-grid up to the pins is outside this limit.
+=========== ============================================== ==================================
+Reset       While asserted                                 After release
+=========== ============================================== ==================================
+``rst_n``   A footprint in *E* is discarded. ``tex_ready`` ``tex_ready`` high from *F* + 3,
+            and ``res_valid`` are low from *E* + 1. Open   unless ``aresetn`` or the FIFO
+            quads and untaken result words are dropped.    credits hold it low
+            The sampler table and the AXI slave run on.
+``aresetn`` AXI transfers in *A* are discarded, and every  AXI ready outputs high from
+            AXI ready and valid output is low from         *B* + 1, ``tex_ready`` high from
+            *A* + 1. ``tex_ready`` is low from *A* + 2,    *B* + 2
+            and the sampler table is cleared at the end
+            of *A* + 2. Open quads keep their entries.
+=========== ============================================== ==================================
 
-8. Scan
+At power-up the chip starts both clocks in their phase, holds ``scan_en``
+low and asserts both resets. One cycle of ``rst_n`` sampled low clears
+every control register of the core domain at the end of cycle *E* + 2,
+through the two register stages that carry it. After ``aresetn`` every sampler entry
+holds 0 (RGBA8, bilinear, no compare). The chip writes the entries it needs
+over AXI4-Lite from cycle *B* + 1 and sends the first footprint once
+``tex_ready`` is high.
+
+9. Scan
 =======
 
 The scan ports are ``scan_en``, ``scan_in[55:0]`` and ``scan_out[55:0]``
-(Matsu-TFU interface, section 2.1). Chains 3\ *i* to 3\ *i* + 2 are in tile
-*i*, chains 48 to 54 hold the top's ``clk`` flops and chain 55 its ``aclk``
-flops. Each chain holds at most 1,200 flops. Every flop is an SDFHx1, whose
-output is inverted, so a chain of *n* flops returns its input inverted when
-*n* is odd. Until the chains are stitched, ``scan_out`` is driven low.
+(Matsu-TFU interface, section 2.1). Each chain starts on the ``scan_in``
+bit of its index and ends on the ``scan_out`` bit of the same index. The
+56 chains hold all 37,826 flops of the macro, as the own check
+``scan_shift`` measured them, and are listed below.
+
+============== =============================== ====== ======== ==========
+Chains         Flops of                        Length Clock    Output
+============== =============================== ====== ======== ==========
+3\ *i*,        Tile *i*, first and second      680    ``clk``  As shifted
+3\ *i* + 1     third of its width                              in
+3\ *i* + 2     Tile *i*, last third            679    ``clk``  Inverted
+48 to 54       Top                             731    ``clk``  Inverted
+55             Top, AXI slave and sampler      85     ``aclk`` Inverted
+               table
+============== =============================== ====== ======== ==========
+
+Every flop is an SDFHx1, whose output is inverted, so a chain of *n* flops
+returns its input inverted when *n* is odd. ``scan_in[55]`` and
+``scan_out[55]`` are referenced to ``aclk`` and the other scan ports to
+``clk``.
 
 The two modes are given below.
 
@@ -145,11 +327,89 @@ shift  High      4.0 ns   4.0 ns   1.0 ns in and out on every port
 In ``shift`` every clock gate is open, because ``scan_en`` is the test
 enable of every gate.
 
-9. Latency
-==========
+10. Power and supply
+====================
+
+10.1 Power
+----------
+
+The power at the bench's workload (``func`` mode, 889 ps) is given below.
+The sign-off run measured it at TT only. Each tile counts with the 10.02 mW
+of its own run (tile-route-b), and the activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+====== ======= ============= ======== ========= =========== ======= =======
+Corner Supply  Total         Tiles    Top cells Top's clock Leakage Current
+====== ======= ============= ======== ========= =========== ======= =======
+SS     0.63 V  Not measured
+TT     0.70 V  183.5 mW      160.3 mW 23.2 mW   5.9 mW      0.05 mW 262 mA
+FF     0.77 V  Not measured
+====== ======= ============= ======== ========= =========== ======= =======
+
+10.2 Supply drop
+----------------
+
+``VDD`` and ``VSS`` are pins on M9 over the whole macro (section 4), and
+the chip grid connects to them there. The static drop limit is 3% of the
+supply on each rail (18.9 mV at SS), counted from the M9 pins. The macro
+takes the whole of it, 2% for the top from its M9 pins and 1% for each
+tile from the tile's M6 pins, since the drops of the two levels add
+(Matsu-TFU specification, section 8). The chip must therefore deliver the
+corner's full supply at every M9 strap of the macro, the same on all of
+them, as the drop analysis assumed. The drop of the chip grid up to the
+pins comes out of the chip's own supply margin.
+
+The measured drops are listed below.
+
+=============================================== ======= ============ ============
+Figure                                          VDD     VSS          Run
+=============================================== ======= ============ ============
+Top, sign-off, where each tile's current enters 2.79%   2.43%        top-route-f
+the grid (a tool item)
+Top, sign-off, the top's own cells              1.81%   1.94%        top-route-f
+Top, own check ``ir_spread``, west strip, at a  2.86%   2.52%        top-route-f
+vectorless activity of 0.1
+Top, own check ``ir_spread``, tile pins         0.24%   Not recorded top-route-f
+Tile, sign-off, from its M6 pins                0.32%   0.33%        tile-route-b
+=============================================== ======= ============ ============
+
+The top stands above its 2% share at its worst points, so the macro does
+not yet keep within the 3%. The sign-off analysis gives each tile one node
+per supply pin shape at the shape's centre, so its first row overstates
+the drop at the tiles. The own check spreads each tile's current along its
+pins, and its activity of 0.1 gives the top's cells 36.5 mW against 23.2 mW
+at the bench's activity.
+
+11. Latency
+===========
 
 The shader core reserves a return slot 16 cycles after a quad's last
 footprint. With the result FIFO empty, the macro's word for a quad is valid
 on ``res_data`` 15 cycles after its last footprint is transferred
 (Matsu-TFU interface, section 4.2). The testbench measures this latency in
 its workload run, and the sign-off goal holds it to 16 cycles at most.
+
+12. Not checked and open
+========================
+
+The last sign-off run of the macro ended SIGNOFF FAIL with 22 checks
+passing. The items below were open in it or were not checked at all.
+
+- Hold misses by 2.9 ps at SS on ``scan_in[55]``, which was then timed
+  against ``clk``.
+- Sixteen markers of M5.S.2 (40 nm between line ends) stand at the north
+  pins from x = 28 um, where a wire of another net ends on a pin's track
+  just below the pin. Whether the chip's wires to those pins add markers
+  was not checked.
+- One pin inside the macro has 381 ps of slew at SS against 320 ps.
+- The drop stands above the top's share (section 10.2).
+- Flat timing of the routed macro misses hold by 11.4 ps at SS (own check
+  ``flat_timing``).
+- The LEF carries no antenna figures for its pins, so the chip's antenna
+  check cannot count the macro's side of a net.
+- No DRC was run on the macro abutted to the texture cache, the shader core
+  or another copy, and the meeting of the rails and straps across
+  neighbours was not checked.
+- Power at SS and FF, and electromigration in the M9 pins, were not
+  measured.
+- The stand-alone SDC files were read back in OpenSTA only.

@@ -35,6 +35,14 @@ gds  = "build/tfu_lane/final.gds"
 lib  = { slow = "build/tfu_lane/tfu_lane_ss.lib", typical = "build/tfu_lane/tfu_lane_tt.lib", fast = "build/tfu_lane/tfu_lane_ff.lib" }
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/matsu_tfu_pins.txt"
+built     = "build/views/matsu_tfu_pins.txt"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
