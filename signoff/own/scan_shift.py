@@ -89,11 +89,20 @@ def simulate(level, netlists, cells, stubs, chains):
         config.write_text('`verilator_config\nhier_block -module "tfu_lane"\n')
         defines.append("-DTOP")
         extra = ["--hierarchical", str(config)]
-    own.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-             "--timescale", "1ns/1ps", "-j", args.threads, "--threads", "1", "--top-module", "scan_shift_tb",
+    # Verilation and compilation run as two steps. Verilator's own build of a
+    # hierarchical block names two outputs in one make rule, so at several
+    # jobs make ran the block's verilation twice at once, and one compile
+    # read a half-written header. Verilated in one process first, the block
+    # is up to date when make compiles everything in parallel.
+    own.run(["verilator", "--cc", "--exe", "--main", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+             "--timescale", "1ns/1ps", "--verilate-jobs", "1", "--threads", "1", "--top-module", "scan_shift_tb",
              "-Mdir", str(work / "obj"), "-o", "bench", *defines, *extra,
              str(cells), str(stubs), args.icg_model, *map(str, netlists), str(SCRIPTS / "scan_shift_tb.sv")],
-            work / "build.log", args.timeout)
+            work / "verilate.log", args.timeout)
+    build = own.run(["make", "-j", args.threads, "-C", str(work / "obj"), "-f", "Vscan_shift_tb.mk"],
+                    work / "build.log", args.timeout)
+    if re.search(r"hierMkArgs\.f", build):
+        raise own.CannotRun(f"{level}: make verilated a block again, see {work / 'build.log'}")
     log = own.run([str(work / "obj" / "bench")], work / "run.log", args.timeout)
     if "SCAN DONE" not in log:
         raise own.CannotRun(f"{level}: the bench did not finish, see {work / 'run.log'}")
