@@ -158,7 +158,10 @@ $(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.hash
 # Views for the top
 # ----------------------------------------------------------------------------
 # One session a corner, from the routed database with its extracted
-# parasitics and the SDC without driving cells.
+# parasitics and the SDC without driving cells. The views' setup and hold
+# checks carry the tile's own derates and its delay arcs none, since the top
+# derates only the delay arcs. Each output has a latest and an earliest
+# clock-to-output arc.
 
 TILE_VIEWS = $(TILE_BUILD)/tfu_lane.lef $(foreach corner,ss tt ff,$(TILE_BUILD)/tfu_lane_$(corner).lib)
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import concurrent.futures
 import pathlib
 import re
 
@@ -10,8 +11,10 @@ import own
 
 SCRIPTS = pathlib.Path(__file__).parent
 CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
 JUDGED = ("SS", "FF")
 VIEW_LIMIT = 10.0
+OPTIMISM_LIMIT = 1.0
 INFINITE = own.INFINITE
 number = own.number
 
@@ -25,6 +28,7 @@ parser.add_argument("--sdc", required=True)
 parser.add_argument("--clocks", required=True, choices=("ideal", "propagated"))
 parser.add_argument("--out", required=True)
 parser.add_argument("--threads", default="2")
+parser.add_argument("--jobs", type=int, default=1, help="sta sessions at once")
 parser.add_argument("--timeout", type=int, default=3600)
 args = parser.parse_args()
 out = pathlib.Path(args.out)
@@ -57,6 +61,19 @@ def read_summary(path):
     return summary
 
 
+def read_paths(path):
+    """[(side, rank, slack, start, end, launch clock, capture clock, common pin)]"""
+    paths = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = re.fullmatch(r"(max|min) (\d+) (-?[\d.]+) (\S+) (\S+) (\S+) (\S+) (\S+)", line)
+        if not match:
+            raise own.CannotRun(f"{path}: unparsed line '{line}'")
+        paths.append((match.group(1), int(match.group(2)), float(match.group(3))) + match.groups()[3:])
+    if not {side for side, *_ in paths} >= {"max", "min"}:
+        raise own.CannotRun(f"{path} lacks setup or hold paths")
+    return paths
+
+
 def clock_tree_paths(path):
     """The view's shortest and longest rising clock path inside the tile"""
     text = pathlib.Path(path).read_text()
@@ -74,32 +91,58 @@ def group_of(pin):
     return re.sub(r"\[\d+\]$", "", port)
 
 
+def sessions(corner):
+    """The sta runs of one corner: slack and paths in each mode, then the
+    tile pins flat and on the views with the ports against the ideal edge."""
+    env = dict(corner_files(corner), OWN_CORNER=corner, OWN_OUT=str(out), OWN_CLOCKS=args.clocks,
+               OWN_THREADS=args.threads)
+    runs = [("flat_timing", f"{corner}_{mode}", dict(env, OWN_PART="slack", OWN_MODE=mode)) for mode in MODES]
+    runs.append(("flat_timing", f"{corner}_pins", dict(env, OWN_PART="pins", OWN_PORT_DELAYS="edge")))
+    runs.append(("liberty_timing", corner, dict(env, OWN_PORT_DELAYS="edge")))
+    return runs
+
+
+def run_all():
+    runs = [run for corner in CORNERS for run in sessions(corner)]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = [pool.submit(own.run, ["sta", "-no_init", "-exit", str(SCRIPTS / f"{script}.tcl")],
+                               out / f"{script}_{label}.log", args.timeout, env=env)
+                   for script, label, env in runs]
+        for future in futures:
+            future.result()
+
+
 def body():
     for corner in CORNERS:
         own.need(*corner_files(corner).values())
+    out.mkdir(parents=True, exist_ok=True)
+    run_all()
 
     failures = []
     figures = []
-    lines = [f"{'corner':6} {'group':16} {'pins':>5} {'setup_diff':>10} {'hold_diff':>10}  worst pin"]
+    paths_report = [f"{'corner':6} {'mode':5} {'check':5} {'rank':>4} {'slack':>8}  "
+                    "start, end, launch and capture clock, common clock pin"]
+    lines = [f"{'corner':6} {'group':16} {'pins':>5} {'setup_opt':>9} {'setup_pes':>9} {'hold_opt':>9} {'hold_pes':>9}  "
+             "worst pin"]
 
     for corner in CORNERS:
-        env = dict(corner_files(corner), OWN_CORNER=corner, OWN_OUT=str(out), OWN_CLOCKS=args.clocks,
-                   OWN_THREADS=args.threads)
-        for session in ("flat_timing", "liberty_timing"):
-            own.run(["sta", "-no_init", "-exit", str(SCRIPTS / f"{session}.tcl")],
-                    out / f"{session}_{corner}.log", args.timeout, env=env)
-
-        # Flat slack
-        flat = read_summary(out / f"flat_{corner}.summary")
-        setup, hold = flat["setup_slack"][0], flat["hold_slack"][0]
-        figures.append(f"{corner} setup {setup:.1f} hold {hold:.1f}")
-        if corner in JUDGED:
-            if setup < 0:
-                failures.append(f"{corner} flat setup slack {setup:.1f} ps")
-            if hold < 0:
-                failures.append(f"{corner} flat hold slack {hold:.1f} ps")
+        # Flat slack and worst paths
+        for mode in MODES:
+            flat = read_summary(out / f"flat_{corner}_{mode}.summary")
+            setup, hold = flat["setup_slack"][0], flat["hold_slack"][0]
+            figures.append(f"{corner} {mode} setup {setup:.1f} hold {hold:.1f}")
+            if corner in JUDGED:
+                if setup < 0:
+                    failures.append(f"{corner} {mode} flat setup slack {setup:.1f} ps")
+                if hold < 0:
+                    failures.append(f"{corner} {mode} flat hold slack {hold:.1f} ps")
+            for side, rank, slack, start, end, launch, capture, common in read_paths(out / f"flat_{corner}_{mode}.paths"):
+                check = "setup" if side == "max" else "hold"
+                paths_report.append(f"{corner:6} {mode:5} {check:5} {rank:4} {slack:8.2f}  "
+                                    f"{start} {end} {launch} {capture} {common}")
 
         # Tile pins
+        flat = read_summary(out / f"flat_{corner}.summary")
         flat_pins = own.read_slacks(out / f"flat_{corner}.pins")
         # The views declare the supplies as plain input pins, which the
         # netlist does not have.
@@ -110,10 +153,12 @@ def body():
         # A view arc with no path through the pin flat (a constant in the
         # top, such as the lane's op_channel, can remove it) is only counted.
         # A path that the view lacks fails like any other difference.
+        # Optimism is the most the view's slack exceeds flat, pessimism the
+        # most it falls short.
         groups = {}
         view_only = 0
         for pin, flat_slacks in flat_pins.items():
-            entry = groups.setdefault(group_of(pin), {"pins": 0, 0: (0.0, ""), 1: (0.0, "")})
+            entry = groups.setdefault(group_of(pin), {"pins": 0})
             entry["pins"] += 1
             for side in (0, 1):
                 view, real = view_pins[pin][side], flat_slacks[side]
@@ -121,17 +166,37 @@ def body():
                     view_only += view != INFINITE
                     continue
                 difference = view - real
-                if abs(difference) > abs(entry[side][0]):
-                    entry[side] = (difference, pin)
+                if side not in entry:
+                    entry[side] = [(difference, pin), (difference, pin)]
+                entry[side][0] = max(entry[side][0], (difference, pin))
+                entry[side][1] = min(entry[side][1], (difference, pin))
         worst = 0.0
+        optimism = 0.0
         for name, entry in sorted(groups.items()):
-            pin = entry[0][1] if abs(entry[0][0]) >= abs(entry[1][0]) else entry[1][1]
-            lines.append(f"{corner:6} {name:16} {entry['pins']:5} {entry[0][0]:10.1f} {entry[1][0]:10.1f}  {pin}")
+            columns = []
+            largest = (0.0, "")
+            for side in (0, 1):
+                if side not in entry:
+                    columns += ["-", "-"]
+                    continue
+                (high, high_pin), (low, low_pin) = entry[side]
+                columns += [f"{high:.1f}", f"{low:.1f}"]
+                largest = max(largest, (abs(high), high_pin), (abs(low), low_pin))
+            shown = largest[1]
+            lines.append(f"{corner:6} {name:16} {entry['pins']:5} " + " ".join(f"{column:>9}" for column in columns)
+                         + f"  {shown}")
             for side, what in ((0, "setup"), (1, "hold")):
-                value = entry[side][0]
-                worst = max(worst, abs(value))
-                if abs(value) > VIEW_LIMIT:
-                    failures.append(f"{corner} {name} {what} slack on the view {value:+.1f} ps from flat at {entry[side][1]}")
+                if side not in entry:
+                    continue
+                (high, high_pin), (low, low_pin) = entry[side]
+                worst = max(worst, abs(high), abs(low))
+                optimism = max(optimism, high)
+                if high > OPTIMISM_LIMIT:
+                    failures.append(f"{corner} {name} {what} slack on the view {high:+.1f} ps from flat at {high_pin} "
+                                    "(optimistic)")
+                for value, pin in ((high, high_pin), (low, low_pin)):
+                    if abs(value) > VIEW_LIMIT:
+                        failures.append(f"{corner} {name} {what} slack on the view {value:+.1f} ps from flat at {pin}")
 
         # Clock latency: arrival at the tile pin plus the view's clock paths
         view_summary = read_summary(out / f"liberty_{corner}.summary")
@@ -142,16 +207,20 @@ def body():
                 continue
             pin_early, pin_late = view_summary[("clock", key[1])]
             for label, difference in (("shortest", pin_early + shortest - early), ("longest", pin_late + longest - late)):
-                lines.append(f"{corner:6} {'clk ' + label:16} {'':5} {difference:10.1f} {'':10}  {key[1]}")
+                lines.append(f"{corner:6} {'clk ' + label:16} {'':5} {difference:9.1f}{'':30}  {key[1]}")
                 if abs(difference) > abs(latency_worst[0]):
                     latency_worst = (difference, f"{label} clock latency of {key[1]}")
         if abs(latency_worst[0]) > VIEW_LIMIT:
             failures.append(f"{corner} {latency_worst[1]} on the view {latency_worst[0]:+.1f} ps from flat")
-        figures.append(f"{corner} view arcs {worst:.1f} latency {abs(latency_worst[0]):.1f} "
+        figures.append(f"{corner} view arcs {worst:.1f} optimism {optimism:.1f} latency {abs(latency_worst[0]):.1f} "
                        f"({view_only} arcs on the view alone)")
 
+    (out / "flat_paths.rpt").write_text("\n".join(paths_report) + "\n")
     (out / "flat_timing.rpt").write_text("\n".join(lines) + "\n")
-    return failures, ", ".join(figures) + f" ps (views within {VIEW_LIMIT:.0f}), table {out / 'flat_timing.rpt'}"
+    print("\n".join(paths_report))
+    return failures, ", ".join(figures) + (f" ps (views within {VIEW_LIMIT:.0f}, optimism at most "
+                                           f"{OPTIMISM_LIMIT:.0f}), tables {out / 'flat_timing.rpt'}, "
+                                           f"{out / 'flat_paths.rpt'}")
 
 
 own.main("flat_timing", body)

@@ -4,6 +4,12 @@
 
 source [file dirname [info script]]/own_timing.tcl
 
+# The slack part times one mode and writes its worst paths. The pins part
+# times func mode for the comparison with the tile views.
+set part $::env(OWN_PART)
+set mode [expr {$part eq "pins" ? "func" : $::env(OWN_MODE)}]
+set path_count 10
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -24,16 +30,35 @@ proc read_flat_parasitics {tiles} {
 # The port delays need the parasitics, and the SDC's loads count only once
 # the parasitics are read again.
 read_flat_parasitics $tiles
-read_constraints $::env(OWN_TOP_SDC) func [propagated_clocks]
+read_constraints $::env(OWN_TOP_SDC) $mode [propagated_clocks]
 read_flat_parasitics $tiles
 
 # ----------------------------------------------------------------------------
-# Worst slack
+# Worst slack and paths
 # ----------------------------------------------------------------------------
 
-set summary [open $::out/flat_$::corner.summary w]
-puts $summary "setup_slack [format_slack [sta::worst_slack -max]]"
-puts $summary "hold_slack  [format_slack [sta::worst_slack -min]]"
+if {$part eq "slack"} {
+    set summary [open $::out/flat_${::corner}_$mode.summary w]
+    puts $summary "setup_slack [format_slack [sta::worst_slack -max]]"
+    puts $summary "hold_slack  [format_slack [sta::worst_slack -min]]"
+    close $summary
+
+    set table [open $::out/flat_${::corner}_$mode.paths w]
+    write_worst_paths $table max $path_count
+    write_worst_paths $table min $path_count
+    close $table
+
+    set report [open $::out/flat_${::corner}_$mode.rpt w]
+    foreach side {max min} {
+        sta::redirect_string_begin
+        report_checks -path_delay $side -group_path_count 3 -endpoint_path_count 1 \
+            -format full_clock_expanded -fields {slew cap} -digits 2
+        puts $report [sta::redirect_string_end]
+    }
+    close $report
+    puts "flat timing of $mode at $::corner written to $::out"
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Tile pins
@@ -43,6 +68,7 @@ puts $summary "hold_slack  [format_slack [sta::worst_slack -min]]"
 # The clock pin is left to the latency below, since a flop's clock pin carries
 # the slack of the paths that the flop starts.
 
+set summary [open $::out/flat_$::corner.summary w]
 set table [open $::out/flat_$::corner.pins w]
 array set worst {}
 foreach tile $tiles {
@@ -74,7 +100,7 @@ foreach tile $tiles {
 close $table
 
 # Full paths of the worst crossing each way
-set paths [open $::out/flat_$::corner.paths w]
+set paths [open $::out/flat_$::corner.crossings w]
 foreach key {into_max out_of_max into_min out_of_min} {
     if {![info exists worst($key)]} {
         puts $summary "$key INF"
@@ -111,4 +137,4 @@ foreach tile $tiles {
         [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [llength $pins]]
 }
 close $summary
-puts "flat timing at $::corner written to $::out"
+puts "flat tile pins at $::corner written to $::out"

@@ -38,10 +38,21 @@ proc read_parasitics {file args} {
 
 # A level's constraints in one mode. Every warning is fatal, above all a
 # name that matches nothing. With propagated clocks the port delays count
-# from the mean arrival at the registers, as sign-off times them.
+# from the mean arrival at the registers, as sign-off times them. With
+# OWN_PORT_DELAYS set to edge they count from the ideal clock edge instead,
+# so that two sessions whose registers differ (flat, or on views) give their
+# ports the same budgets.
 proc read_constraints {file mode propagated} {
     set ::env(SIGNOFF_MODE) $mode
     set ::clock_tree_built $propagated
+    set edge 0
+    if {[info exists ::env(OWN_PORT_DELAYS)]} {
+        switch -- $::env(OWN_PORT_DELAYS) {
+            mean    {}
+            edge    { set ::clock_tree_built 0; set edge 1 }
+            default { error "OWN_PORT_DELAYS must be mean or edge, not '$::env(OWN_PORT_DELAYS)'" }
+        }
+    }
     sta::redirect_string_begin
     set failed [catch {read_sdc $file} message]
     set log [sta::redirect_string_end]
@@ -54,6 +65,13 @@ proc read_constraints {file mode propagated} {
     }
     if {$propagated} {
         set_propagated_clock [all_clocks]
+    }
+
+    # The mean arrival times the design while the SDC is read. Without that
+    # update, the parasitics read again after the SDC gave clock arrivals
+    # 18 ps off flat and crashed sta, so the edge convention times it too.
+    if {$edge} {
+        sta::worst_slack_cmd max
     }
 }
 
@@ -149,4 +167,40 @@ proc format_slack {value} {
         return INF
     }
     return [format %.2f $value]
+}
+
+# ----------------------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------------------
+
+# The last pin that the launch and capture clock paths share, where the
+# reconvergence credit is taken; - where they share none (a port, or two
+# clocks).
+proc common_clock_pin {end} {
+    set capture [$end target_clk_path]
+    if {$capture eq "NULL"} {
+        return -
+    }
+    set launch [lreverse [[$end path] pins]]
+    set common -
+    foreach a $launch b [lreverse [$capture pins]] {
+        if {$a eq "" || $b eq "" || $a ne $b} break
+        set common [get_full_name $a]
+    }
+    return $common
+}
+
+# One line a path: side, rank, slack, start, end, launch and capture clock,
+# common clock pin
+proc write_worst_paths {stream side count} {
+    set rank 0
+    foreach end [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        if {[incr rank] > $count} break
+        set launch  [get_property $end startpoint_clock]
+        set capture [get_property $end endpoint_clock]
+        puts $stream [format "%s %d %.2f %s %s %s %s %s" $side $rank [get_property $end slack] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+            [expr {$launch eq "" ? "-" : [get_name $launch]}] [expr {$capture eq "" ? "-" : [get_name $capture]}] \
+            [common_clock_pin $end]]
+    }
 }
