@@ -1,24 +1,56 @@
 # ============================================================================
-# top_abstract.tcl: macro Liberty at one corner, and LEF
+# top_abstract.tcl: macro LEF, or its early and late Liberty
 # ============================================================================
+
+# ============================================================================
+# LEF
+# ============================================================================
+
+# The LEF is written by OpenROAD from the routed database, and the Liberty
+# views by sta from the flat netlist, one corner a session.
+if {[info exists ::env(TOP_VIEW)] && $::env(TOP_VIEW) eq "lef"} {
+    read_db $::env(TOP_ODB)
+
+    # The parent routes nothing over the macro, so every layer that it uses
+    # is blocked whole.
+    write_abstract_lef -bloat_occupied_layers matsu_tfu.lef
+    exit
+}
 
 set corner   $::env(TOP_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count $::env(THREADS)
-source $platform/liberty_suppressions.tcl
+sta::set_thread_count $::env(THREADS)
+
+# The kit's timing groups on output pins
+suppress_msg 1212
 
 if {$corner ni {ss tt ff}} {
     error "TOP_CORNER must be ss, tt or ff, not '$corner'"
 }
 
+# OpenSTA only warns about a name that matches nothing, in an SDC as in a
+# parasitics file, so every warning of these commands is fatal.
+proc strictly {args} {
+    sta::redirect_string_begin
+    set failed [catch {uplevel 1 $args} message]
+    set log [sta::redirect_string_end]
+    puts -nonewline $log
+    if {$failed} {
+        error "[lindex $args 0]: $message"
+    }
+    set warnings [regexp -all -inline -line {^Warning.*$} $log]
+    if {[llength $warnings]} {
+        error "[lindex $args 0]: [llength $warnings] warnings, first: [lindex $warnings 0]"
+    }
+}
+
 # ============================================================================
-# Views
+# Design
 # ============================================================================
 
-# One corner a session, so that each view keeps its own clock-to-output.
-# The tile's view is read as it stands, since it was written after the
-# tile's own tree and so holds that tree's insertion.
-define_corners $corner
+# The macro is timed flat, with the tile netlist in every lane and each
+# tile's own parasitics. On the tile's views, the scan inputs into the tiles
+# would carry those views' own error.
 set process [string toupper $corner]
 foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -26,115 +58,224 @@ foreach vt {LVT SLVT} {
         if {[llength $found] != 1} {
             error "expected one $group $vt $process library, found '$found'"
         }
-        read_liberty -corner $corner $found
+        read_liberty $found
     }
 }
-read_liberty -corner $corner $::env(TILE_VIEWS)/tfu_lane_$corner.lib
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design matsu_tfu
 
-read_db $::env(TOP_ODB)
+set tiles [get_cells -quiet -filter "ref_name == tfu_lane" *]
+if {[llength $tiles] != 16} {
+    error "expected 16 tfu_lane instances, found [llength $tiles]"
+}
+strictly read_spef $::env(TOP_SPEF)
+foreach tile $tiles {
+    strictly read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+}
 
 # ============================================================================
 # Constraints
 # ============================================================================
 
-# The port delays count from the mean clock arrival, which needs the
-# parasitics, and the loads count only once the parasitics are read again.
-# The view takes the func mode, and no driving cell, since
-# write_timing_model would add the clock port's driver to every arc.
-read_spef $::env(TOP_SPEF)
-
+# The func mode, with the SDC's derates, and no driving cell, which
+# write_timing_model would add to every arc. The views use none of the SDC's
+# port delays, so the SDC is read as before the tree: its delays then count
+# from the clock edge, and can be replaced below (one with a reference pin
+# cannot). The parasitics are read again so that the SDC's loads count.
 set ::env(SIGNOFF_MODE) func
 set ::sdc_driving_cell {}
-set ::clock_tree_built 1
-
-# A name that matches nothing is only a warning in OpenSTA, so every
-# warning is fatal here.
-utl::teeStringBegin
-set failed [catch {read_sdc $::env(SDC)} message]
-set log [utl::teeStringEnd]
-if {$failed} {
-    error "SDC: $message"
-}
-set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning).*$} $log]
-if {[llength $warnings]} {
-    error "SDC: [llength $warnings] warnings:\n[join $warnings \n]"
-}
+set ::clock_tree_built 0
+strictly read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-
-read_spef $::env(TOP_SPEF)
-
-# ============================================================================
-# Liberty
-# ============================================================================
-
-write_timing_model -library_name matsu_tfu_$corner -cell_name matsu_tfu matsu_tfu_$corner.lib
+strictly read_spef $::env(TOP_SPEF)
 
 # ============================================================================
-# Clock tree paths
+# Arcs without derates
 # ============================================================================
 
-# write_timing_model stops each clock tree path at the tile's clock pin and
-# leaves out the tile's own tree, so the shortest path came out 177 ps
-# early at SS. The paths are taken instead from report_clock_latency with
-# the tiles' internal latency, without derates, as the arcs are.
-unset_timing_derate
-set latencies [dict create]
-foreach clock [all_clocks] {
-    set name [get_name $clock]
-    sta::redirect_string_begin
-    report_clock_latency -clock $clock -include_internal_latency -digits 5
-    set edge ""
-    foreach line [split [sta::redirect_string_end] \n] {
-        regexp {^(rise|fall) -> (rise|fall)$} [string trim $line] -> edge
-        if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$} $line -> shortest longest]} {
-            dict set latencies $name $edge [dict create min $shortest max $longest]
+# write_timing_model sets the derates aside and gives each output only its
+# late clock-to-output. Its view serves as the frame (ports, capacitances,
+# arcs and load tables) whose values are replaced below.
+set frame matsu_tfu_${corner}_frame.lib
+write_timing_model -library_name matsu_tfu_$corner -cell_name matsu_tfu $frame
+
+# ============================================================================
+# Port slack with the derates
+# ============================================================================
+
+# Every data port is timed against one clock at a time, with a delay of 0 at
+# the port and no uncertainty, and the other clocks' paths false. The slack
+# then gives each arc: setup is the period less the setup slack, hold the
+# negative hold slack, and clock-to-output the period less the setup slack
+# (late) or the hold slack (early).
+proc port_slack {port side edge} {
+    set slack [get_property $port slack_${side}_$edge]
+    if {![string is double -strict $slack] || [string match -nocase *inf* $slack] || abs($slack) >= 1e29} {
+        return INF
+    }
+    return $slack
+}
+
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+set clocks  [lmap clock [all_clocks] { get_name $clock }]
+foreach clock $clocks {
+    unset_input_delay  -clock $clock $inputs
+    unset_output_delay -clock $clock $outputs
+}
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold  0 [all_clocks]
+
+set loads [dict create]
+foreach port $outputs {
+    dict set loads [get_full_name $port] [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+}
+
+set slacks [dict create]
+foreach clock $clocks {
+    set others [lsearch -all -inline -not -exact $clocks $clock]
+    set_input_delay  0 -clock $clock $inputs
+    set_output_delay 0 -clock $clock $outputs
+    if {[llength $others]} {
+        set_false_path -from [get_clocks $others]
+        set_false_path -to   [get_clocks $others]
+    }
+    foreach port [concat $inputs $outputs] {
+        foreach edge {rise fall} {
+            dict set slacks [get_full_name $port] $clock $edge \
+                [list [port_slack $port max $edge] [port_slack $port min $edge]]
         }
+    }
+    if {[llength $others]} {
+        unset_path_exceptions -from [get_clocks $others]
+        unset_path_exceptions -to   [get_clocks $others]
+    }
+    unset_input_delay  -clock $clock $inputs
+    unset_output_delay -clock $clock $outputs
+}
+
+# ============================================================================
+# Clock tree paths with the derates
+# ============================================================================
+
+# The earliest and latest arrival at the flops of each clock, the tiles'
+# flops included, for both edges: early arrivals for the early view, late
+# ones for the late view.
+set insertion [dict create]
+foreach clock $clocks {
+    set object [sta::find_clock $clock]
+    set pins [all_registers -clock $clock -clock_pins -edge_triggered]
+    if {![llength $pins]} {
+        error "no flops on $clock"
     }
     foreach edge {rise fall} {
-        if {![dict exists $latencies $name $edge]} {
-            error "report_clock_latency gives no $edge latency for $name"
+        set start [sta::time_sta_ui [$object time $edge]]
+        foreach view {early late} side {min max} {
+            set times [lmap pin $pins { expr {[get_property $pin arrival_${side}_$edge] - $start} }]
+            dict set insertion $clock $view $edge [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
         }
     }
-    puts [format "%s clock tree paths: rise %.1f to %.1f ps, fall %.1f to %.1f ps" $name \
-        [dict get $latencies $name rise min] [dict get $latencies $name rise max] \
-        [dict get $latencies $name fall min] [dict get $latencies $name fall max]]
+    puts [format "%s at %d flops: early %.1f to %.1f ps, late %.1f to %.1f ps" $clock [llength $pins] \
+        {*}[dict get $insertion $clock early rise] {*}[dict get $insertion $clock late rise]]
 }
 
-set view matsu_tfu_$corner.lib
-set stream [open $view]
+# ============================================================================
+# Early and late views
+# ============================================================================
+
+# Both views hold the same setup and hold values, since each check already
+# pairs late data with an early clock or the reverse. They differ in the
+# clock-to-output (early or late) and in the clock tree paths. The load
+# tables keep the driver's slope from the frame and pass through the value
+# measured at the SDC's load.
+proc interpolate {index values load} {
+    set last [expr {[llength $index] - 2}]
+    for {set i 0} {$i < $last && $load > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+    lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+set stream [open $frame]
 set lines [split [read $stream] \n]
 close $stream
-set pin ""
-set type ""
-set edge ""
-set replaced 0
-set result {}
-foreach line $lines {
-    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
-        set type ""
-    }
-    regexp {timing_type\s*:\s*(\w+)} $line -> type
-    regexp {^\s*cell_(rise|fall)\s*\(} $line -> edge
-    if {[regexp {^(min|max)_clock_tree_path$} $type -> side] && [dict exists $latencies $pin]
-        && [regexp {^(\s*values\s*\(\s*")[^"]+("\s*\);.*)$} $line -> head tail]} {
-        set line "$head[format %.5f [dict get $latencies $pin $edge $side]]$tail"
-        incr replaced
-    }
-    lappend result $line
-}
-if {$replaced != 4 * [dict size $latencies]} {
-    error "$view: replaced $replaced clock tree path values, expected [expr {4 * [dict size $latencies]}]"
-}
-set stream [open $view w]
-puts -nonewline $stream [join $result \n]
-close $stream
 
-# ============================================================================
-# LEF
-# ============================================================================
+foreach view {early late} {
+    set pin ""
+    set related ""
+    set type ""
+    set group ""
+    set index {}
+    set counts [dict create]
+    set result {}
+    foreach line $lines {
+        if {[regexp {^(\s*library\s*\(\s*)\S+?(\s*\)\s*\{.*)$} $line -> head tail]} {
+            set line "${head}matsu_tfu_${corner}_$view$tail"
+        } elseif {[regexp {^(\s*comment\s*:\s*)"";} $line -> head]} {
+            set line "$head\"$view view of matsu_tfu at $process, derated, from flow/scripts/top_abstract.tcl\";"
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {^\s*related_pin\s*:\s*"?(\w+)"?\s*;} $line -> related]} {
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+            if {$type ni {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path}} {
+                error "$frame: pin $pin has a $type arc, which the views do not handle"
+            }
+        } elseif {[regexp {^\s*(\w+)\s*\(\s*\w*\s*\)\s*\{} $line -> group]} {
+            set index {}
+        } elseif {[regexp {^\s*index_1\s*\(\s*"([^"]+)"\s*\)} $line -> axis]} {
+            set index [split [string map {" " ""} $axis] ,]
+        } elseif {[regexp {^(\s*values\s*\(\s*")([^"]+)("\s*\).*)$} $line -> head body tail]} {
+            set edge [expr {[string match *rise* $group] ? "rise" : "fall"}]
+            set values [split [string map {" " ""} $body] ,]
+            set replaced {}
+            switch -glob -- $type,$group {
+                setup_rising,*_constraint -
+                hold_rising,*_constraint {
+                    lassign [dict get $slacks $pin $related $edge] late early
+                    if {"INF" in [list $late $early]} {
+                        error "$pin has a $type arc to $related on $edge, but no such path was timed"
+                    }
+                    set period [get_property [get_clocks $related] period]
+                    set replaced [expr {$type eq "setup_rising" ? $period - $late : -$early}]
+                }
+                rising_edge,cell_* {
+                    lassign [dict get $slacks $pin $related $edge] late early
+                    if {"INF" in [list $late $early]} {
+                        error "$pin has a clock-to-output arc from $related on $edge, but no such path was timed"
+                    }
+                    set period [get_property [get_clocks $related] period]
+                    set measured [expr {$view eq "late" ? $period - $late : $early}]
+                    set reference [interpolate $index $values [dict get $loads $pin]]
+                    set replaced [lmap value $values { expr {$measured + $value - $reference} }]
+                }
+                *_clock_tree_path,cell_* {
+                    lassign [dict get $insertion $pin $view $edge] shortest longest
+                    set replaced [expr {$type eq "min_clock_tree_path" ? $shortest : $longest}]
+                }
+            }
+            if {[llength $replaced]} {
+                set line "$head[join [lmap value $replaced { format %.5f $value }] ,]$tail"
+                dict incr counts $type
+            }
+        }
+        lappend result $line
+    }
 
-# The parent routes nothing over the macro, so every layer that it uses is
-# blocked whole.
-if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers matsu_tfu.lef
+    # Each kind of arc must have been found and rewritten
+    foreach type {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path} {
+        if {![dict exists $counts $type]} {
+            error "$frame: no $type values replaced"
+        }
+    }
+    puts "$view view: [join [lmap {type count} $counts { string cat "$count $type" }] {, }]"
+
+    set stream [open matsu_tfu_${corner}_$view.lib w]
+    puts -nonewline $stream [join $result \n]
+    close $stream
 }
+file delete $frame

@@ -10,7 +10,9 @@ import own
 
 SCRIPTS = pathlib.Path(__file__).parent
 CORNERS = ("SS", "TT", "FF")
+VIEWS = ("early", "late")
 LIMIT = 10.0
+SHOWN = 10
 INFINITE = own.INFINITE
 
 parser = argparse.ArgumentParser()
@@ -18,7 +20,8 @@ parser.add_argument("--tile-netlist", required=True)
 parser.add_argument("--top-netlist", required=True)
 parser.add_argument("--tile-spef", required=True, help="path with {CORNER}")
 parser.add_argument("--top-spef", required=True, help="path with {CORNER}")
-parser.add_argument("--top-lib", required=True, help="path with {corner}")
+parser.add_argument("--early-lib", required=True, help="path with {corner}")
+parser.add_argument("--late-lib", required=True, help="path with {corner}")
 parser.add_argument("--out", required=True)
 parser.add_argument("--threads", default="2")
 parser.add_argument("--timeout", type=int, default=3600)
@@ -32,12 +35,14 @@ def corner_files(corner):
         "OWN_TOP_NETLIST": args.top_netlist,
         "OWN_TILE_SPEF": args.tile_spef.format(CORNER=corner),
         "OWN_TOP_SPEF": args.top_spef.format(CORNER=corner),
-        "OWN_TOP_LIB": args.top_lib.format(corner=corner.lower()),
+        "OWN_TOP_EARLY_LIB": args.early_lib.format(corner=corner.lower()),
+        "OWN_TOP_LATE_LIB": args.late_lib.format(corner=corner.lower()),
     }
 
 
 def write_parent(netlist, target):
-    """A parent with the macro's ports, joined one to one to the view."""
+    """A parent with the macro's ports, joined one to one to the view.
+    Returns {port: input or output}."""
     text = re.sub(r"//[^\n]*|/\*.*?\*/", "", pathlib.Path(netlist).read_text(), flags=re.S)
     module = re.search(r"\bmodule\s+matsu_tfu\s*\((.*?)\)\s*;(.*?)\bendmodule\b", text, re.S)
     if not module:
@@ -51,21 +56,23 @@ def write_parent(netlist, target):
     lines.append("  matsu_tfu u_macro (" + ", ".join(f".{name}({name})" for name in names) + ");")
     lines.append("endmodule")
     target.write_text("\n".join(lines) + "\n")
+    return {name: direction for direction, _, name in declarations}
 
 
 def read_latency(path):
-    """{clock: (earliest, latest)} at the flops, flat"""
+    """{clock: {early: (earliest, latest), late: (earliest, latest)}} at the flops, flat"""
     found = {}
     for line in pathlib.Path(path).read_text().splitlines():
-        match = re.fullmatch(r"(\w+) (-?[\d.]+) (-?[\d.]+) (\d+)", line)
+        match = re.fullmatch(r"(\w+)" + r" (-?[\d.]+)" * 4 + r" (\d+)", line)
         if not match:
             raise own.CannotRun(f"{path}: unparsed line '{line}'")
-        found[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+        values = [float(value) for value in match.groups()[1:5]]
+        found[match.group(1)] = {"early": tuple(values[0:2]), "late": tuple(values[2:4])}
     return found
 
 
 def clock_tree_paths(path):
-    """{clock pin: (shortest, longest)} rising clock paths of the view"""
+    """{clock pin: (shortest, longest)} rising clock tree paths of a view"""
     pin = kind = None
     rising = False
     found = {}
@@ -84,32 +91,38 @@ def clock_tree_paths(path):
     return {pin: (sides["min"], sides["max"]) for pin, sides in found.items() if set(sides) == {"min", "max"}}
 
 
-def group_of(port):
+def bus_of(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def compare(flat, view):
-    """{group: [pins, (setup difference, port), (hold difference, port)]}
-    of view less flat, and the ports timed on one side only"""
+def compare(corner, flat, view, directions):
+    """[(difference, corner, port, clock, edge, arc)] of view slack less flat
+    slack, and the arcs timed on one side only"""
     if set(flat) != set(view):
         missing = sorted(set(flat) ^ set(view))
         raise own.CannotRun(f"the two sessions list different ports, first {missing[0]}")
-    groups = {}
+    differences = []
     one_side = []
-    for port, flat_slacks in flat.items():
-        entry = groups.setdefault(group_of(port), [0, (0.0, ""), (0.0, "")])
-        entry[0] += 1
-        for side in (0, 1):
-            real, modelled = flat_slacks[side], view[port][side]
+    for key, flat_slacks in flat.items():
+        port, clock, edge = key.split(",")
+        direction = directions.get(port) or directions.get(bus_of(port))
+        if not direction:
+            raise own.CannotRun(f"{port} is not a port of the netlist")
+        arcs = ("setup", "hold") if direction == "input" else ("max clock-to-output", "min clock-to-output")
+        for side, arc in enumerate(arcs):
+            real, modelled = flat_slacks[side], view[key][side]
             if real == INFINITE and modelled == INFINITE:
                 continue
             if INFINITE in (real, modelled):
-                one_side.append(f"{port} {('setup', 'hold')[side]} {'flat' if modelled == INFINITE else 'view'}")
+                one_side.append(f"{corner} {port} {arc} from {clock} {edge}: "
+                                f"path {'flat' if modelled == INFINITE else 'on the view'} alone")
                 continue
-            difference = modelled - real
-            if abs(difference) > abs(entry[side + 1][0]):
-                entry[side + 1] = (difference, port)
-    return groups, one_side
+            differences.append((modelled - real, corner, port, clock, edge, arc))
+    return differences, one_side
+
+
+def row(difference, corner, port, clock, edge, arc):
+    return f"{corner:6} {port:18} {clock:5} {edge:5} {arc:32} {difference:+8.1f}"
 
 
 def body():
@@ -117,58 +130,54 @@ def body():
         own.need(*corner_files(corner).values())
     out.mkdir(parents=True, exist_ok=True)
     parent = out / "matsu_tfu_parent.v"
-    write_parent(args.top_netlist, parent)
+    directions = write_parent(args.top_netlist, parent)
 
     failures = []
     figures = []
-    lines = [f"{'corner':6} {'group':16} {'ports':>5} {'setup_diff':>10} {'hold_diff':>10} "
-             f"{'ocv_setup':>10} {'ocv_hold':>10}  worst port"]
+    header = f"{'corner':6} {'port':18} {'clock':5} {'edge':5} {'arc':32} {'view-flat':>8}"
+    table = [header]
+    shown = []
     for corner in CORNERS:
-        env = dict(corner_files(corner), OWN_CORNER=corner, OWN_OUT=str(out), OWN_CLOCKS="propagated",
+        files = corner_files(corner)
+        env = dict(files, OWN_CORNER=corner, OWN_OUT=str(out), OWN_CLOCKS="propagated",
                    OWN_THREADS=args.threads, OWN_PARENT_NETLIST=str(parent))
         for side in ("flat", "view"):
             own.run(["sta", "-no_init", "-exit", str(SCRIPTS / "liberty_views.tcl")],
                     out / f"{side}_{corner}.log", args.timeout, env=dict(env, OWN_SIDE=side))
 
-        # Port arcs, judged without derates, with the 5% derates shown
-        groups, one_side = compare(own.read_slacks(out / f"flat_{corner}.ports"), own.read_slacks(out / f"view_{corner}.ports"))
-        derated, _ = compare(own.read_slacks(out / f"flat_{corner}.derated.ports"),
-                             own.read_slacks(out / f"view_{corner}.derated.ports"))
-        for item in one_side:
-            failures.append(f"{corner} {item} alone")
-        worst = ocv_worst = 0.0
-        for name, (count, setup, hold) in sorted(groups.items()):
-            port = setup[1] if abs(setup[0]) >= abs(hold[0]) else hold[1]
-            ocv_setup, ocv_hold = derated[name][1][0], derated[name][2][0]
-            lines.append(f"{corner:6} {name:16} {count:5} {setup[0]:10.1f} {hold[0]:10.1f} "
-                         f"{ocv_setup:10.1f} {ocv_hold:10.1f}  {port}")
-            ocv_worst = max(ocv_worst, abs(ocv_setup), abs(ocv_hold))
-            for (value, where), what in ((setup, "setup"), (hold, "hold")):
-                worst = max(worst, abs(value))
-                if abs(value) > LIMIT:
-                    failures.append(f"{corner} {name} {what} slack on the view {value:+.1f} ps from flat at {where}")
+        # Port arcs, as slack at the port with the derates on both sides
+        differences, one_side = compare(corner, own.read_slacks(out / f"flat_{corner}.ports"),
+                                        own.read_slacks(out / f"view_{corner}.ports"), directions)
+        failures += one_side
+        if not differences:
+            raise own.CannotRun(f"no port is timed on both sides at {corner}")
 
-        # Clock latency: the view's clock tree paths against the flops' arrival
+        # Clock tree paths of each view against the flops' arrival with its derate
         flat_latency = read_latency(out / f"flat_{corner}.latency")
-        view_latency = clock_tree_paths(corner_files(corner)["OWN_TOP_LIB"])
-        latency_worst = 0.0
-        for clock, (early, late) in sorted(flat_latency.items()):
-            if clock not in view_latency:
-                failures.append(f"{corner} the view gives no clock tree path for {clock}")
-                continue
-            shortest, longest = view_latency[clock]
-            for label, modelled, real in (("shortest", shortest, early), ("longest", longest, late)):
-                difference = modelled - real
-                lines.append(f"{corner:6} {clock + ' ' + label:16} {'':5} {difference:10.1f} {'':10} "
-                             f"{'':10} {'':10}  view {modelled:.1f}, flat {real:.1f}")
-                latency_worst = max(latency_worst, abs(difference))
-                if abs(difference) > LIMIT:
-                    failures.append(f"{corner} {label} {clock} latency on the view {modelled:.1f} ps, "
-                                    f"flat {real:.1f} ps ({difference:+.1f})")
-        figures.append(f"{corner} arcs {worst:.1f} latency {latency_worst:.1f} (derated arcs {ocv_worst:.1f})")
+        for view in VIEWS:
+            paths = clock_tree_paths(files[f"OWN_TOP_{view.upper()}_LIB"])
+            for clock, derated in sorted(flat_latency.items()):
+                if clock not in paths:
+                    failures.append(f"{corner} the {view} view gives no clock tree path for {clock}")
+                    continue
+                for label, modelled, real in zip(("shortest", "longest"), paths[clock], derated[view]):
+                    differences.append((modelled - real, corner, clock, clock, "rise",
+                                        f"{label} clock tree path, {view}"))
 
-    (out / "liberty_views.rpt").write_text("\n".join(lines) + "\n")
-    return failures, ", ".join(figures) + f" ps (within {LIMIT:.0f}), table {out / 'liberty_views.rpt'}"
+        differences.sort(key=lambda item: -abs(item[0]))
+        table += [row(*item) for item in differences]
+        shown += [row(*item) for item in differences[:SHOWN]]
+        beyond = [item for item in differences if abs(item[0]) > LIMIT]
+        if beyond:
+            failures.append(f"{corner} {len(beyond)} of {len(differences)} arcs more than {LIMIT:.0f} ps "
+                            f"from flat, worst {beyond[0][2]} {beyond[0][5]} from {beyond[0][3]} "
+                            f"{beyond[0][4]} {beyond[0][0]:+.1f} ps")
+        figures.append(f"{corner} {abs(differences[0][0]):.1f}")
+
+    (out / "liberty_views.rpt").write_text("\n".join(table) + "\n")
+    print(f"worst {SHOWN} differences a corner (slack on the views less slack flat, ps)")
+    print("\n".join([header] + shown))
+    return failures, ", ".join(figures) + f" ps worst (within {LIMIT:.0f}), table {out / 'liberty_views.rpt'}"
 
 
 own.main("liberty_views", body)

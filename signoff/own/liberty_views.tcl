@@ -1,5 +1,5 @@
 # ============================================================================
-# liberty_views.tcl: macro ports timed flat or on the macro view
+# liberty_views.tcl: macro ports timed flat or on the macro views
 # ============================================================================
 
 source [file dirname [info script]]/own_timing.tcl
@@ -12,6 +12,8 @@ if {$side ni {flat view}} {
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
+# The view side reads the late view for max and the early view for min
+# analysis, as a chip timer does.
 
 if {$side eq "flat"} {
     read_kit_liberty
@@ -23,7 +25,8 @@ if {$side eq "flat"} {
         read_parasitics $::env(OWN_TILE_SPEF) -path [get_full_name $tile]
     }
 } else {
-    read_liberty $::env(OWN_TOP_LIB)
+    read_liberty -max $::env(OWN_TOP_LATE_LIB)
+    read_liberty -min $::env(OWN_TOP_EARLY_LIB)
     read_verilog $::env(OWN_PARENT_NETLIST)
     link_design matsu_tfu_parent
 }
@@ -32,48 +35,49 @@ if {$side eq "flat"} {
 # Constraints
 # ----------------------------------------------------------------------------
 # Both sides take the same constraints at the macro's pins: clocks that are
-# ideal up to the pins and propagated beyond, port delays of 0 against the
-# clock at its pin, and the func mode's scan enable. The slack at each port
-# then differs between the two sides by exactly the difference of the arcs.
-# The macro's own SDC cannot serve, since it counts the port delays from a
-# register inside the macro.
+# ideal up to the pins and propagated beyond, the func mode's scan enable,
+# and the SDC's load, uncertainty and 5% derates. The macro's own SDC cannot
+# serve, since it counts the port delays from a register inside the macro.
+# The views hold their derates already, so the macro instance takes none.
 
 create_clock -name clk  -period 889  [get_ports clk]
 create_clock -name aclk -period 1778 [get_ports aclk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
 set_load 10 [all_outputs]
 
-set axi_inputs  [concat [get_ports -filter "direction == input" s_axi_*] [get_ports aresetn]]
-set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set axi_names   [lmap port [concat $axi_inputs $axi_outputs] { get_full_name $port }]
-set clk_inputs  {}
-set clk_outputs {}
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name in [concat $axi_names {clk aclk scan_en}]} continue
-    if {[get_property $port direction] eq "input"} {
-        lappend clk_inputs $port
-    } else {
-        lappend clk_outputs $port
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+if {$side eq "view"} {
+    set macro [get_cells u_macro]
+    foreach type {-cell_delay -cell_check} {
+        set_timing_derate -early $type 1.0 $macro
+        set_timing_derate -late  $type 1.0 $macro
     }
 }
-set_input_delay  0 -clock clk  $clk_inputs
-set_output_delay 0 -clock clk  $clk_outputs
-set_input_delay  0 -clock aclk $axi_inputs
-set_output_delay 0 -clock aclk $axi_outputs
+
+# The loads count only once the parasitics are read again
+if {$side eq "flat"} {
+    read_parasitics $::env(OWN_TOP_SPEF)
+}
 
 # ----------------------------------------------------------------------------
 # Port slack
 # ----------------------------------------------------------------------------
-# The view's arcs are written without derates, so the ports are timed
-# without them first. A second table with the SDC's 5% derates on both sides
-# shows what the view leaves out.
+# Each data port is timed against one clock at a time, with a delay of 0 at
+# the pin and the other clocks' paths false, so that a port's arcs to each
+# clock are compared on their own, whichever clock the SDC gives the port.
+# The slack of each edge at the port then differs between the two sides by
+# exactly the difference of that arc.
 
 # OpenSTA gives a port that reaches nothing inside a slack of 0, not INF.
 # Such ports (unused address and data bits) are unconstrained flat, as the
 # view has them.
-proc port_slack {port side} {
+proc port_slack {port side edge} {
     set net [[[sta::get_port_pin $port] term] net]
     set inside 0
     foreach pin [net_pins $net] {
@@ -84,38 +88,43 @@ proc port_slack {port side} {
     if {!$inside} {
         return INF
     }
-    set slack [get_property $port slack_$side]
+    set slack [get_property $port slack_${side}_$edge]
     if {![string is double -strict $slack] || [string match -nocase *inf* $slack] || abs($slack) >= 1e29} {
         return INF
     }
     return $slack
 }
 
-proc write_ports {file} {
-    set stream [open $file w]
-    foreach port [get_ports *] {
-        set name [get_full_name $port]
-        if {$name in {clk aclk}} continue
-        puts $stream "$name [format_slack [port_slack $port max]] [format_slack [port_slack $port min]]"
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+set clocks  [lmap clock [all_clocks] { get_name $clock }]
+set stream  [open $::out/${side}_$::corner.ports w]
+foreach clock $clocks {
+    set others [lsearch -all -inline -not -exact $clocks $clock]
+    set_input_delay  0 -clock $clock $inputs
+    set_output_delay 0 -clock $clock $outputs
+    set_false_path -from [get_clocks $others]
+    set_false_path -to   [get_clocks $others]
+    foreach port [concat $inputs $outputs] {
+        foreach edge {rise fall} {
+            puts $stream "[get_full_name $port],$clock,$edge [format_slack [port_slack $port max $edge]]\
+                [format_slack [port_slack $port min $edge]]"
+        }
     }
-    close $stream
+    unset_path_exceptions -from [get_clocks $others]
+    unset_path_exceptions -to   [get_clocks $others]
+    unset_input_delay  -clock $clock $inputs
+    unset_output_delay -clock $clock $outputs
 }
-
-set prefix $::out/${side}_$::corner
-write_ports $prefix.ports
-
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late  1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late  1.05 -net_delay
-write_ports $prefix.derated.ports
-unset_timing_derate
+close $stream
 
 # ----------------------------------------------------------------------------
 # Clock latency, flat
 # ----------------------------------------------------------------------------
 # The earliest and latest arrival at the flops of each clock, the tiles'
-# flops included. The view gives the same as its clock tree paths.
+# flops included, once with the early and once with the late derate. The
+# early view gives the first pair as its clock tree paths, the late view the
+# second.
 
 if {$side eq "flat"} {
     set pins {}
@@ -125,21 +134,22 @@ if {$side eq "flat"} {
     array set early {}
     array set late {}
     foreach pin $pins {
-        set clocks [get_property $pin clocks]
-        if {[llength $clocks] != 1} {
-            error "[get_full_name $pin] is clocked by [llength $clocks] clocks"
+        set pin_clocks [get_property $pin clocks]
+        if {[llength $pin_clocks] != 1} {
+            error "[get_full_name $pin] is clocked by [llength $pin_clocks] clocks"
         }
-        set clock [get_name [lindex $clocks 0]]
+        set clock [get_name [lindex $pin_clocks 0]]
         lappend early($clock) [get_property $pin arrival_min_rise]
         lappend late($clock) [get_property $pin arrival_max_rise]
     }
-    set stream [open $prefix.latency w]
-    foreach clock {clk aclk} {
+    set stream [open $::out/flat_$::corner.latency w]
+    foreach clock $clocks {
         if {![info exists early($clock)]} {
             error "no flops on $clock"
         }
-        puts $stream [format "%s %.2f %.2f %d" $clock [tcl::mathfunc::min {*}$early($clock)] \
-            [tcl::mathfunc::max {*}$late($clock)] [llength $early($clock)]]
+        puts $stream [format "%s %.2f %.2f %.2f %.2f %d" $clock \
+            [tcl::mathfunc::min {*}$early($clock)] [tcl::mathfunc::max {*}$early($clock)] \
+            [tcl::mathfunc::min {*}$late($clock)] [tcl::mathfunc::max {*}$late($clock)] [llength $early($clock)]]
     }
     close $stream
 }

@@ -85,13 +85,15 @@ own-clock-tree:
 	$(PYTHON) $(OWN_SCRIPTS)/clock_tree.py $(OWN_TIMING_ARGS) --tile-sdc $(OWN_TILE_SDC) --top-sdc $(OWN_TOP_SDC) \
 	  --out $(OWN_OUT)/clock_tree
 
+# OWN_JOBS sta sessions run at once, each with OWN_THREADS threads
 own-flat-timing:
 	$(PYTHON) $(OWN_SCRIPTS)/flat_timing.py $(OWN_TIMING_ARGS) --sdc $(OWN_TOP_SDC) --clocks $(OWN_CLOCKS) \
-	  --out $(OWN_OUT)/flat_timing
+	  --jobs $(or $(OWN_JOBS),1) --out $(OWN_OUT)/flat_timing
 
 own-liberty-views:
 	$(PYTHON) $(OWN_SCRIPTS)/liberty_views.py --tile-netlist $(OWN_TILE_NETLIST) --top-netlist $(OWN_TOP_NETLIST) \
-	  --tile-spef '$(OWN_TILE_SPEF)' --top-spef '$(OWN_TOP_SPEF)' --top-lib '$(OWN_TOP_LIB)' \
+	  --tile-spef '$(OWN_TILE_SPEF)' --top-spef '$(OWN_TOP_SPEF)' \
+	  --early-lib '$(OWN_TOP_LIB:.lib=_early.lib)' --late-lib '$(OWN_TOP_LIB:.lib=_late.lib)' \
 	  --threads $(OWN_THREADS) --timeout $(OWN_TIMEOUT) --out $(OWN_OUT)/liberty_views
 
 # ----------------------------------------------------------------------------
