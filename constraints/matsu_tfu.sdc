@@ -81,8 +81,16 @@ set tex_outputs  [get_ports tex_ready]
 set res_inputs   [get_ports res_ready]
 set res_outputs  [get_ports {res_valid res_data[*]}]
 set core_reset   [get_ports rst_n]
-set scan_inputs  [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# Chain 55 holds the aclk registers, so its two ports are timed against
+# aclk. The other chains and the enable belong to clk.
+set scan_inputs  [get_ports scan_en]
+set scan_outputs {}
+for {set chain 0} {$chain < 55} {incr chain} {
+    lappend scan_inputs  [get_ports "scan_in\[$chain\]"]
+    lappend scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set ascan_inputs  [get_ports {scan_in[55]}]
+set ascan_outputs [get_ports {scan_out[55]}]
 set axi_inputs   [concat [get_ports -filter "direction == input" s_axi_*] [get_ports aresetn]]
 set axi_outputs  [get_ports -filter "direction == output" s_axi_*]
 
@@ -105,6 +113,12 @@ if {!$shift} {
     set_output_delay {*}$clk_outside -max 400 $scan_outputs
     set_output_delay {*}$clk_outside -min 0   $scan_outputs
 
+    # AXI clock: the table's scan chain
+    set_input_delay  {*}$aclk_outside -max 400 $ascan_inputs
+    set_input_delay  {*}$aclk_outside -min 0   $ascan_inputs
+    set_output_delay {*}$aclk_outside -max 400 $ascan_outputs
+    set_output_delay {*}$aclk_outside -min 0   $ascan_outputs
+
     # AXI clock: configuration slave and its reset
     set_input_delay  {*}$aclk_outside -max 980 $axi_inputs
     set_input_delay  {*}$aclk_outside -min 0   $axi_inputs
@@ -124,16 +138,26 @@ if {!$shift} {
     set_input_delay  {*}$aclk_outside -min 0    $axi_inputs
     set_output_delay {*}$aclk_outside -max 1000 $axi_outputs
     set_output_delay {*}$aclk_outside -min 0    $axi_outputs
+
+    # AXI clock: the table's scan chain
+    set_input_delay  {*}$aclk_outside -max 1000 $ascan_inputs
+    set_input_delay  {*}$aclk_outside -min 0    $ascan_inputs
+    set_output_delay {*}$aclk_outside -max 1000 $ascan_outputs
+    set_output_delay {*}$aclk_outside -min 0    $ascan_outputs
 }
 
 # ============================================================================
 # Exceptions
 # ============================================================================
 
-# The scan enable is static in functional operation and switches only in
-# shift, at 4.0 ns. The flow times both in one run at the core clock, so the
-# enable gets four core cycles there (two of aclk), still less than the
-# shift period. Hold stays at the launch edge.
+# Flow mode only. The scan enable is static in functional operation and
+# switches only in shift, at 4.0 ns. The flow times both in one run at the
+# core clock, so the enable gets four core cycles there (two of aclk).
+# Sign-off never runs this mode: func holds the enable by case analysis, so
+# no path from it is timed there, and shift times every path from it at
+# 4.0 ns with no exception. The exception allows 3,556 ps, less than the
+# 4,000 ps that shift allows, and hold stays at the launch edge as in shift,
+# so every path that it covers is timed at least as tightly in shift.
 if {$::mode eq "flow"} {
     set_multicycle_path -setup -end 4 -from [get_ports scan_en] -to [get_clocks clk]
     set_multicycle_path -hold  -end 3 -from [get_ports scan_en] -to [get_clocks clk]

@@ -313,8 +313,20 @@ tex_*               clk    400 ps      400 ps
 res_*               clk    445 ps      445 ps
 s_axi_*, aresetn    aclk   980 ps      980 ps
 rst_n               clk    400 ps
+scan_en, scan_in,   clk    400 ps      400 ps
+scan_out (func)
+scan_in[55],        aclk   400 ps      400 ps
+scan_out[55] (func)
 scan_* (shift)      clk    1.0 ns      1.0 ns
+scan_in[55],        aclk   1.0 ns      1.0 ns
+scan_out[55]
+(shift)
 =================== ====== =========== ===========================================
+
+Chain 55 holds the ``aclk`` registers, so its two ports are timed against
+``aclk`` in both modes. Timed against ``clk``, its input would be a crossing
+between the clocks at the port, with the 30 ps of pin skew in its hold
+check.
 
 Paths between ``clk`` and ``aclk`` are timed with 30 ps added to the
 uncertainty in both directions, which covers the allowed skew between the
