@@ -174,3 +174,80 @@ and the test or run that covers it. Bench runs are named by their plusargs
        compares follow IEEE rules.
      - ``+test=numeric``: +inf, NaN, zero-weight infinity, opposite
        infinities, NaN depth and reference with every compare function.
+
+2. Closure findings
+===================
+
+A reading of the records, constraints and scripts of the first routed top
+(run top-route-f) gave the findings below. Each changed the plan where its
+fix is given, and the run or check that shows the result is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Finding
+     - Fix
+     - Cover
+   * - C1
+     - The ports of chain 55, which holds the ``aclk`` registers, were
+       timed against ``clk``, so ``scan_in[55]`` was a crossing at the port
+       with 38 ps of hold uncertainty (-2.9 ps at SS).
+     - ``scan_in[55]`` and ``scan_out[55]`` are timed against ``aclk`` in
+       both modes (Matsu-TFU interface, section 6).
+     - Sign-off timing of the top.
+   * - C2
+     - Flat hold was -11.4 ps at SS where the tile views showed none: a
+       tile view held one clock insertion and one clock-to-output value,
+       without the 5% OCV of the tile's own tree.
+     - The tile views carry the tile tree's derates in their checks and an
+       early clock-to-output arc (section 10.4 of the specification).
+     - ``flat_timing``, which prints its worst paths, and the view-against-
+       flat table per port group.
+   * - C3
+     - The sampler table stood in the north band, about 400 um from the far
+       end of the southern slice.
+     - The table has its own fence at mid-height of the west strip
+       (specification, section 6.1).
+     - Placement and global route of the top.
+   * - C4
+     - ``aclk`` was padded to land 60 ps before ``clk``, so hold repair put
+       chains of HB4 cells on the table's paths into the slices, which then
+       missed setup by 60 ps once routed.
+     - Every crossing runs from ``aclk`` to ``clk``, so ``aclk`` lands 40 ps
+       after ``clk`` (specification, section 7.3), and placement's ideal
+       clocks take the lag.
+     - Hold and setup of the table's paths at the tree and after routing.
+   * - C5
+     - The top's grid was thin where the current is: the west strip reached
+       2.86% in ``ir_spread``.
+     - The grid is derived from each region's current (specification,
+       section 8).
+     - Sign-off's ``ir`` and ``ir_spread``.
+   * - C6
+     - The scan enable's branch to the control unit was a 200 um wire with no
+       repeater (381 ps of slew).
+     - One tree per region with repeaters every 80 um along two spines,
+       built at placement (specification, section 9).
+     - Sign-off's electrical checks.
+   * - C7
+     - 16 M5.S.2 markers at the north pins: the M5 pads of the grid's via
+       stacks on the top rail ended 3 nm below each 0.24 um pin.
+     - North pins are 0.144 um long (specification, section 6.3).
+     - Sign-off's ``drc``.
+   * - C8
+     - The trunk took 254.9 ps against a budget of 230 ps that kept no
+       margin for the chip.
+     - The budget is derived again from the 595 ps limit (specification,
+       section 7.2) and held by ``clock_tree``.
+     - ``clock_tree``.
+   * - C9
+     - The flow-only multicycle on ``scan_en`` had no proof.
+     - The proof is written beside it in the SDC and in the specification,
+       section 11.
+     - Sign-off's ``shift`` mode.
+   * - C10
+     - The scan shift simulation failed once to compile at 8 jobs.
+     - Verilation and compilation run as two steps.
+     - ``scan_shift`` at 8 jobs from an empty build folder.

@@ -372,8 +372,8 @@ Region        First size                   Contents
 ============= ============================ =======================================
 West strip    15 um wide, full height      Four sample slices, slice *s* beside
                                            tiles 4\ *s* to 4\ *s* + 3
-North band    10 um tall, full width       AXI4-Lite slave, sampler table,
-                                           clock entry
+North band    10 um tall, full width       Clock entry, port buffers of the
+                                           north pins
 Tile column   16 tiles of 203 x 23.5 um    Lanes 0 to 15 stacked north to south,
                                            lane 0 northmost, orientation R0
 Channels      About 2 um, at most 10 um    Leaf clock buffers, reset and scan
@@ -384,9 +384,14 @@ East strip    3 um wide                    Output port buffers, ``res_ready``
                                            spines
 ============= ============================ =======================================
 
-The placement fence of the north band leaves a gap about 20 um wide around
-the clock entry for the first buffers of the trunk (section 7.1). The
-control unit has a fence of its own, 40 um wide, east of the clock root in
+The AXI4-Lite slave and the sampler table have a fence of their own,
+32 rows (8.6 um) tall across the west strip and centred on the channel
+between tiles 7 and 8, between the fences of the second and third slices.
+The table feeds every slice, and from the north band its paths to the far
+end of the southern slice were about 400 um long and missed setup by 60 ps
+after routing (run top-route-f); from mid-height the longest is about
+210 um. The AXI ports stay on the north edge, whose 980 ps budget leaves
+time for the 210 um down the strip. The control unit has a fence of its own, 40 um wide, east of the clock root in
 the channel between tiles 7 and 8, halfway between the handshake pins on
 the two edges. The rows that run along a tile's north or south edge hold no
 cells over the tile's width, because their rails can take no via from the
@@ -455,9 +460,16 @@ Footprint fields               West   M4     Channel between tiles 7 and 8
 ``aclk``, ``clk``              North  M5     Above the tile column's centre line,
                                              ``aclk`` just west of ``clk``
 Resets, ``scan_en``            North  M5     Just east of ``clk``
-``scan_in``, ``scan_out``      North  M5     East part of the edge
+``scan_in``, ``scan_out``      North  M5     Tile chains above their tile pins,
+                                             the top's chains above the west strip
 ``VDD``, ``VSS``               Area   M9     Straps over the whole macro
 ============================== ====== ====== =====================================
+
+North pins are 0.024 x 0.144 um on every other M5 track. The M5 pads of
+the grid's via stacks on the top rail end 0.243 um below the north edge,
+and a pin reaching 0.24 um into the macro stood 3 nm above them, against
+the deck's 40 nm vertical spacing on M5. West and east pins are 0.24 x
+0.024 um on M4.
 
 6.4 Tile pins
 -------------
@@ -511,20 +523,32 @@ band take branches of the trunk balanced to the tiles' mean flop arrival.
 The kit's stock estimate for clock wire (51 ohm/um) gives tile trees near
 480 ps. The tile's tree is therefore built with the wire RC of M5
 (19 ohm/um) and BUFx12-class buffers, and its clock nets are routed on M5
-and M6 so that the routed tree keeps that estimate. The budget for both
-clocks at SS is given below.
+and M6 so that the routed tree keeps that estimate.
+
+The budget starts from the limit of 595 ps at SS from the macro pin to any
+flop, which holds with 5% OCV, so 567 ps are left for the nominal path. Of
+these, the tile tree takes at most 250 ps (226 ps in run tile-route-b), and
+30 ps are kept for the chip, whose own tree is balanced against the
+macro's insertion and must absorb a later change of the macro's clock tree
+by an ECO without a new chip-level balance. The trunk takes the rest,
+rounded down, as listed below.
 
 ================================== =====================================
 Item                               Value
 ================================== =====================================
-Trunk, ``clk`` pin to tile pin     230 ps at most
+Limit, macro pin to any flop       595 ps with 5% OCV, 567 ps nominal
 Tile tree, tile pin to flop        250 ps at most
-Sum                                480 ps
-Sum with 5% OCV                    About 505 ps
-Limit, macro pin to any flop       595 ps
+Margin kept for the chip           30 ps
+Trunk, ``clk`` pin to tile pin     285 ps at most
+Sum with 5% OCV                    About 562 ps
 Skew between any two flops         Under 100 ps
 Registers on port paths            Within 30 ps of the mean arrival
 ================================== =====================================
+
+The first budget gave the trunk 230 ps, from a tile tree of 250 ps and a
+sum of 480 ps, and kept no margin for the chip. The routed trunk took
+254.9 ps in run top-route-f, five BUFx24 stages on 420 um of wire, which
+meets the budget above.
 
 The gated branches of the input registers (section 5.2) are balanced by
 hand, because the tool's own balancing has left such branches up to 84 ps
@@ -533,7 +557,8 @@ off the mean on this kit (Matsu-TFU design review, section 1, finding R16).
 7.3 AXI clock
 -------------
 
-``aclk`` enters beside ``clk`` and drives a small tree in the north band.
+``aclk`` enters beside ``clk``, follows the trunk's line down to the root's
+channel at mid-height and runs west along it to a tap at the sampler table.
 Its branches are padded to the ``clk`` arrival at the crossing registers
 (section 5.3), so that the crossings see only the skew between the two pins.
 The trees are balanced on an estimate with the wire of M5, in which the
@@ -544,24 +569,155 @@ arrive within 30 ps of each other (Matsu-TFU interface, section 2.1).
 8. Power
 ========
 
-The supply grid is listed by layer below.
+8.1 Grid
+--------
 
-======== ====================================== =====================================
-Layer    Tile                                   Top
-======== ====================================== =====================================
-M1, M2   Rails on every row                     Rails in the strips, band and channels
-M5       Straps                                 None
-M6       Straps, which are the tile's VDD and   None
-         VSS pins
-M7       None                                   Straps over the whole macro, joined to
-                                                the tiles' M6 pins
-M8, M9   None                                   Grid over the whole macro, with the
-                                                ``VDD`` and ``VSS`` pins on M9
-======== ====================================== =====================================
+Inside a tile the grid ends in M6 straps, which are the tile's ``VDD`` and
+``VSS`` pins (section 6.4). The top's grid runs from the rails of its own
+rows to the macro's pins, which are M9 straps over the whole macro. Every
+M7 strap of the top that crosses a tile meets the tile's M6 pins of its
+net. The top's layers are listed below.
+
+======== ===================== ========= ============= ============================
+Layer    Shape                 Width     Pitch a net   Extent
+======== ===================== ========= ============= ============================
+M1, M2   Rails on every row    0.018 um  0.54 um       Strips, band and channels
+M7       Straps                0.288 um  4.24 um       West strip, five pairs
+M7       Straps                0.544 um  10.8 um       Column, band and east strip
+M8       Straps                1.6 um    10.8 um       Whole macro
+M9       Straps, macro pins    1.6 um    10.8 um       Whole macro
+======== ===================== ========= ============= ============================
+
+Every M7 strap has a via stack to each rail of its net that it crosses. The
+west strip's straps are spread evenly from its west edge to 3 um short of
+the column, with ``VDD`` and ``VSS`` alternating, and each pair takes a
+fifth of that width (4.24 um at a 24.2 um strip). The last 3 um hold the
+M4 wires to the tiles' operand pins and get no strap. Over the column the
+straps keep the pattern that starts at x = 1.0 um with 5.4 um between the
+nets, so the clock trunk's tracks between x = 118.5 and 124.6 um still
+share their space with one strap only, the ``VSS`` strap at x = 119.8 um.
+
+The kit's layout rules set the via cuts. Cuts between M2 and M7 and between
+M6 and M7 stand 0.078 um apart, so that V6 cuts keep 45 nm between them,
+and cuts between M8 and M9 stand 0.114 um apart. On the 0.288 um straps V6
+is made of four square cuts. The kit's single bar cut for that width is not
+used, because no sign-off run has checked it.
+
+8.2 Drop budget
+---------------
 
 The static drop on each rail must stay within 3% of the supply (18.9 mV at
 0.63 V). The drops of the two levels add, so the limit is divided as 1% for
-the tile, from its M6 pins, and 2% for the top, from its M9 pins.
+the tile, from its M6 pins, and 2% for the top, from its M9 pins. The drop
+is solved at the typical corner, where 2% of 0.70 V is 14 mV on each net.
+
+The current of each region is listed below, for the cells of run
+top-route-f at the typical corner. The tile's figure is its own sign-off
+power (run tile-route-b). The top's cells are taken at a vectorless
+activity of 0.1 at the inputs, as in the drop check, which gives 36.5 mW
+against 23.1 mW with the bench's activity.
+
+============== ============== =============== ==================================
+Region         Power          Current a net   Distribution
+============== ============== =============== ==================================
+Tiles          16 x 10.0 mW   16 x 14.3 mA    Five M6 pin straps a net in each
+                                              tile, 194 um long
+West strip     34.9 mW        49.9 mA         Up to 3.5 mA in 10.8 um of height
+Channels       1.1 mW         1.6 mA          Leaf clock buffers, control unit
+North band     0.5 mW         0.7 mA          AXI4-Lite slave, sampler table
+East strip     Under 0.1 mW   Under 0.1 mA    Output buffers
+============== ============== =============== ==================================
+
+8.3 Derivation
+--------------
+
+A tile's current leaves each of its pin straps through 18 crossings of M7
+straps of the same net, about 0.16 mA each, so the column keeps the M7
+straps of the first grid. The north band, the channels and the east strip
+draw too little to need more than the rails and those straps. The west
+strip draws almost all of the top's current, through rails of 18 nm. The
+drop of its densest 10.8 um of height is split below into the parts of
+the path from a cell to the M9 pins, for an even load.
+
+=========================== ================== ============== ==============
+Part                        Formula            First grid     This grid
+=========================== ================== ============== ==============
+Rail between stacks         j r p^2 / 8        2.9 mV         0.4 mV
+Rail end beyond its stack   j r e^2 / 2        4.9 mV         3.8 mV
+Via stack                   j p R              1.5 mV         0.8 mV
+M7 strap between M8 straps  j r q^2 / 8        6.9 mV         1.3 mV
+M8 to the nearest M9 strap  I r L              7.1 mV         0.8 mV
+Sum, inside the strip                          18.4 mV        3.3 mV
+Sum, at a rail's end                           20.4 mV        6.7 mV
+=========================== ================== ============== ==============
+
+Each part is given for the worse of the two nets. In the formulas j is the
+load per um of the conductor and r its resistance per um. The distance p
+between one net's stacks on a rail is 10.8 um in the first grid and
+4.24 um now. The length e of a rail beyond its last stack is 7.0 um
+(``VDD``, east end) and 6.2 um (``VSS``, east end, beside the 3 um kept
+free), and the distance q between one net's M8 straps is 21.6 and 10.8 um.
+I is the current that one M7 strap hands to M8, and L its way along M8 to
+an M9 strap of its net (9.8 and 5.2 um). The rail is M1 and M2 in parallel
+(27.9 ohm/um), a via stack from M2 to M7 has 19.6 ohm under a 0.544 um
+strap and 25.4 ohm under a 0.288 um strap, and M7 and M8 have 0.40 and
+0.34 ohm a square. These are the values of the kit's extraction rules that
+the drop check uses.
+
+Single cells add to the even load. A driver of 50 uW halfway between two
+stacks drops r p / 4 times its current on its own rail, 5.3 mV at 10.8 um
+and 2.1 mV at 4.24 um. The rails therefore set the stack pitch, and denser
+stacks help more than wider straps. Denser M8 and M9 alone, which cost no
+signal track, took the check from 2.86% to 2.10% and were not enough.
+
+8.4 Track cost
+--------------
+
+M8 and M9 carry no signals, so their denser mesh costs no track. Over the
+column the M7 straps are unchanged and take about 22 of the 169 M7 tracks
+in each 10.8 um. In the west strip the narrower straps take about as many
+tracks as the first grid's, as listed below for the strip's 24.2 um. A via
+stack's landings on M3 and M5 are about as wide as its strap and stand on
+every rail of its net, 0.54 um apart, so the vertical tracks under a strap
+are lost there. On M4 and M6 a landing blocks the track over its rail for
+the width of the strap.
+
+======== ================ ==================== ====================
+Layer    Tracks, strip    First grid           This grid
+======== ================ ==================== ====================
+M7       378              55 (5 straps x 11)   70 (10 straps x 7)
+M5       504              60 (5 x 12)          70 (10 x 7)
+M3       672              75 (5 x 15)          90 (10 x 9)
+M4, M6   One over a rail  Cut at 5 places      Cut at 10 places
+======== ================ ==================== ====================
+
+8.5 Measured drop
+-----------------
+
+The own drop check was run on the cells, wires and parasitics of run
+top-route-f, with the grid removed and built again by the top's grid
+script, first as it stood and then as described here. The figures below
+are the worst drop in each region, in percent of 0.70 V, given as ``VDD``
+and ``VSS``, for the first grid and for this one. The check cuts each
+tile's pin straps into pieces of 5.4 um and spreads the tile's current over
+them. The last two columns come from the same check with the straps left
+whole, so that a tile's current enters at the centre of each strap, as in
+the sign-off tool's drop check.
+
+============== ============== ============== ============== ==============
+Region         Spread, first  Spread, this   Whole, first   Whole, this
+============== ============== ============== ============== ==============
+West strip     2.86, 2.52     1.02, 1.04     2.84, 2.52     1.02, 1.04
+North band     0.43, 0.35     0.30, 0.36     1.18, 0.71     0.45, 0.36
+Channels       0.71, 0.77     0.55, 0.58     1.74, 1.88     0.64, 0.82
+East strip     0.15, 0.18     0.04, 0.06     0.04, 0.05     0.04, 0.06
+Tile pins      0.24, 0.19     0.07, 0.08     2.72, 2.36     1.73, 1.28
+============== ============== ============== ============== ==============
+
+The sign-off tool's own figures for the first grid were 2.79% and 2.43% at
+the tile pins and 1.81% and 1.94% in the top's cells (run top-route-f),
+close to the whole-pin columns. Its check has not been run on this grid,
+which needs a routed layout.
 
 9. Scan
 =======
@@ -590,7 +746,19 @@ Top, AXI slave  ``aclk`` flops   1       ``scan_in[55]``          ``aclk``
 
 Each chain ends on the ``scan_out`` bit of the same index. A tile's chains
 are then about 770 flops long and the top's ``clk`` chains about 860. The
-chains shift in the ``shift`` mode of section 11.
+chains shift in the ``shift`` mode of section 11. The ports of chain 55 are
+timed against ``aclk`` and all other scan ports against ``clk``
+(Matsu-TFU interface, section 6).
+
+``scan_en`` reaches about 5,200 scan flops and every clock gate of the top
+and the 16 tiles' ``scan_en`` pins. It is distributed at placement as one
+tree per region. Each fence (the four slices, the sampler table and the
+control unit), each group of four tiles and the unfenced cells of each strip
+get a buffer at the centre of their loads. Two spines carry the enable to
+those buffers from its pin, one west along the north band and down the
+middle of the west strip and one down the tiles' pin line, with a BUFx12f
+repeater every 80 um. The tool's gain buffering builds the tree inside each
+region.
 
 10. Timing budgets
 ==================
@@ -684,9 +852,22 @@ the hierarchy checks the boundary.
 The tile's Liberty views (SS, TT and FF) are written from its SDC without
 ``set_driving_cell``, one corner a session. A driving cell would be counted
 into every arc (about 25 ps on this kit), and with several corners loaded
-every view would get the slow clock-to-output. The macro's own Liberty views
-must agree with flat timing of the routed macro within 10 ps in every port
-arc and in the clock latency, at all three corners.
+every view would get the slow clock-to-output.
+
+The tile's views are internal to the top's closure. They serve the top's
+placement, tree, repair and timing on views, and are judged only against
+flat timing of the routed macro. Their setup and hold checks include the
+tile's own 5% OCV on its clock tree and data paths, as tables over the
+slews at the clock and data pins, plus a guard band of 2 ps on setup and
+5 ps on hold for the boundary net's load. Their clock-to-output arcs carry
+no derate, since the top derates them, and each output has a latest and an
+earliest arc. Through every tile pin, in every pin group and at SS, TT and
+FF, the slack on the views may be lower than flat but never higher by more
+than 1 ps.
+
+The macro's Liberty views are the hand-off views. They must agree with flat
+timing of the routed macro within 10 ps in every port arc and in the clock
+latency, at all three corners (Matsu-TFU integration notes, section 7).
 
 11. Modes and corners
 =====================
@@ -701,7 +882,17 @@ shift  4.0 ns   4.0 ns   High      1.0 ns in and out for every port
 ====== ======== ======== ========= ======================================
 
 Setup and hold are checked in both modes at SS and FF, with 5% OCV and an
-uncertainty of 27 ps for setup and 8 ps for hold. The corners of the kit
+uncertainty of 27 ps for setup and 8 ps for hold.
+
+The flow itself times a third mode, ``flow``, which is ``func`` with
+``scan_en`` left free, so that shift paths get hold repair with the
+functional ones. Paths from ``scan_en`` get four ``clk`` cycles there (two
+of ``aclk``), 3,556 ps, and hold at the launch edge. The exception loosens
+no signed-off limit. ``func`` holds ``scan_en`` constant, so no path from it
+is timed there, and ``shift`` times every path from it at 4.0 ns with no
+exception and hold at the launch edge. Every path that the exception covers
+is therefore signed off at a limit at least as tight as the one that the
+flow used. The corners of the kit
 are listed below.
 
 ======= ======== ============ =============================================

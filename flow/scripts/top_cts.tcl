@@ -177,17 +177,26 @@ lappend tap_nets $control_branch
 # ============================================================================
 # AXI clock
 # ============================================================================
-# aclk enters beside clk and runs west in the band to a tap at the slave.
+# aclk enters beside clk and follows the trunk's line down to the root's
+# channel at mid-height, then runs west along it to a tap at the sampler
+# table, in the west strip between the second and third slices.
 
 set aclk_net [[$block findBTerm aclk] getNet]
 set aclk_sinks [$aclk_net getITerms]
 set aclk_x 0.0
+set aclk_y 0.0
 foreach iterm $aclk_sinks {
     set aclk_x [expr {$aclk_x + [microns [[[$iterm getInst] getBBox] xMin]]}]
+    set aclk_y [expr {$aclk_y + [microns [[[$iterm getInst] getBBox] yMin]]}]
 }
 set aclk_x [expr {$aclk_x / [llength $aclk_sinks]}]
-set aclk_entry [clock_buffer aclk_entry $branch_cell [expr {$trunk_x - 3.0}] [expr {$column_top + 7 * $row}] $aclk_net]
-set aclk_tap   [clock_buffer aclk_tap $branch_cell $aclk_x [expr {$column_top + 7 * $row}] $aclk_entry]
+set aclk_y [expr {$aclk_y / [llength $aclk_sinks]}]
+set aclk_entry  [clock_buffer aclk_entry $trunk_cell [expr {$trunk_x - 3.0}] [expr {$column_top + 7 * $row}] $aclk_net]
+set aclk_feed   [clock_buffer aclk_feed $trunk_cell [expr {$trunk_x - 9.0}] [channel_y 4] $aclk_entry]
+set aclk_branch [clock_buffer aclk_branch $branch_cell [expr {$trunk_x - 6.0}] [channel_y 8] $aclk_feed]
+set aclk_midway [clock_buffer aclk_midway $branch_cell [expr {($trunk_x + $strip_east) / 2.0}] [channel_y 8] \
+    $aclk_branch]
+set aclk_tap    [clock_buffer aclk_tap $branch_cell $aclk_x $aclk_y $aclk_midway]
 move_sinks $aclk_sinks $aclk_tap
 lappend tap_nets $aclk_tap
 
@@ -239,18 +248,30 @@ estimate_parasitics -placement
 # ahead of each load alone. Clock gates count as loads, so a gated branch is
 # padded ahead of its gate.
 #
-# aclk is padded to 60 ps before the target. The arrivals are estimated
-# with the wire of M5, while the trunk is routed on M7: in run top-route-b
-# the tiles' registers came out 69 ps earlier once extracted and the aclk
-# registers 10 ps earlier, so aclk landed 62 ps after clk at SS. aclk's only
-# paths into clk are the sampler table's entries and its reset register.
-# Their hold slack at FF was 53 ps in that run, and the 60 ps taken out at
-# SS are about 35 ps at FF, so aclk is brought level with clk and no
-# further. Estimating every clock net with the wire of M7 instead put the
-# west strip 60 ps late at global route, since its branch trees are routed
-# on M2 to M5.
+# aclk is padded to land 20 ps after the target at SS. Every path between
+# the clocks runs from aclk to clk in func and shift (the sampler table's
+# entries and its reset register), so a late aclk gives those paths hold
+# margin against their 38 ps of hold uncertainty, and costs only setup
+# time that their few gates do not need. In run top-route-f aclk was padded
+# to 60 ps before clk, and the placement's and the tree's hold repair put
+# up to seven HB4 cells on each table path, which then missed setup at SS
+# by 60 ps once routed.
 
-set aclk_lead 60.0
+set aclk_lag 20.0
+
+# The trunk is routed on M7 and reads faster once routed than with the wire
+# of M5: from the tree to global route, the tiles' registers came 24 ps
+# earlier in run top-grt-i, while the branch trees below the taps, routed on
+# M2 to M5, kept their estimate or grew. The top's branches are padded to
+# 20 ps short of the tiles' estimated arrival, or to the latest branch if
+# that is later still, as it was in runs top-grt-i and top-grt-j. The
+# slices' trees then spread their registers over about 60 ps above that
+# target, so the tiles' registers stood 40 to 55 ps before the registers'
+# mean arrival at global route, from which the port delays count. The tiles
+# are therefore padded last, to 20 ps after the west strip's mean arrival
+# on the estimate. aclk lands 20 ps after the target on the estimate, and
+# came out 17 ps later still at global route.
+set trunk_gain 20.0
 
 set pad_cell BUFx2_ASAP7_75t_L
 set pad_count 0
@@ -357,24 +378,50 @@ foreach tile $tiles {
     lappend tile_arrivals [expr {[arrival [$tile getName]/clk ss] + [tile_latency ss]}]
 }
 set latest 0.0
+set latest_pin ""
 foreach net $balanced {
+    if {[$net getName] eq "aclk_tap_out"} continue
     foreach unit [units_of $net] {
         foreach group [lindex $unit 1] {
-            set latest [expr {max($latest, [late $group])}]
+            set arrival [late $group]
+            if {$arrival > $latest} {
+                set latest $arrival
+                set latest_pin [lindex $group 0]
+            }
         }
     }
 }
-set target [expr {max([mean $tile_arrivals], $latest)}]
+puts [format "balance: latest branch %.1f ps at %s" $latest $latest_pin]
+set target [expr {max([mean $tile_arrivals] - $trunk_gain, $latest)}]
 puts [format "balance: tile registers at %.1f ps (tile tree %.1f ps), latest branch %.1f ps, target %.1f ps" \
     [mean $tile_arrivals] [tile_latency ss] $latest $target]
 
 set clk_target $target
 foreach net $balanced {
     set before $pad_count
-    set target [expr {[$net getName] eq "aclk_tap_out" ? $clk_target - $aclk_lead : $clk_target}]
+    set target [expr {[$net getName] eq "aclk_tap_out" ? $clk_target + $aclk_lag : $clk_target}]
     balance_net $net
     puts [format "balance: %-22s %3d pads" [$net getName] [expr {$pad_count - $before}]]
 }
+
+# Tiles, to the west strip's mean arrival and the trunk's gain
+set strip_arrivals {}
+foreach net $balanced {
+    if {![string match clk_slice_tap_* [$net getName]]} continue
+    foreach unit [units_of $net] {
+        foreach group [lindex $unit 1] { lappend strip_arrivals [late $group] }
+    }
+}
+set tile_goal [expr {[mean $strip_arrivals] + $trunk_gain}]
+set before $pad_count
+for {set lane 0} {$lane < 16} {incr lane} {
+    set pin [[lindex $tiles $lane] getName]/clk
+    while {[set short [expr {$tile_goal - [arrival $pin ss] - [tile_latency ss]}]] >= 8.0} {
+        puts [format "balance: %-40s %6.1f ps short" $pin $short]
+        pads [list $pin] $short
+    }
+}
+puts [format "balance: tiles to %.1f ps, %d pads" $tile_goal [expr {$pad_count - $before}]]
 puts "balance: $pad_count pads"
 
 join_fences

@@ -173,7 +173,10 @@ proc tracks {layer axis} {
 }
 set m4_tracks [tracks M4 y]
 # North pins keep a free M5 track between neighbours, so only every other
-# track is used: pins on adjacent tracks break the M5 spacing rule.
+# track is used: pins on adjacent tracks break the M5 spacing rule. They are
+# 0.144 um long, since the M5 pads of the grid's via stacks on the top rail
+# end 0.243 um below the edge: a 0.24 um pin stood 3 nm above them and broke
+# the deck's 40 nm vertical spacing (M5.S.2).
 set m5_tracks {}
 foreach {track skipped} [tracks M5 x] { lappend m5_tracks $track }
 
@@ -222,7 +225,7 @@ proc place_edge {names edge low high} {
         switch $edge {
             west  { set layer M4; set location [list 0 $at];           set size {0.24 0.024} }
             east  { set layer M4; set location [list $die_width $at];  set size {0.24 0.024} }
-            north { set layer M5; set location [list $at $die_height]; set size {0.024 0.24} }
+            north { set layer M5; set location [list $at $die_height]; set size {0.024 0.144} }
         }
         place_pin -pin_name [lindex $names $i] -layer $layer -location $location \
             -pin_size $size -force_to_die_boundary -placed_status
@@ -294,7 +297,8 @@ place_edge {rst_n aresetn scan_en} north [expr {$clock_x + 0.5}] [expr {$clock_x
 
 # The top's units are found by the tile pins that they drive. A unit that
 # drives the operand pins of tiles is a sample slice and is fenced in the
-# west strip beside them, and the other units are fenced in the north band.
+# west strip beside them. The sampler table feeds all four slices, so it is
+# fenced at mid-height of the strip, between the second and third slice.
 proc unit_of {inst_name} {
     set cut [string first "/" $inst_name]
     return [expr {$cut < 0 ? "" : [string range $inst_name 0 [expr {$cut - 1}]]}]
@@ -334,30 +338,36 @@ proc fence {name instances boxes} {
     puts [format "Fence %-22s %d cells" $name [llength $instances]]
 }
 
-# A slice's fence runs from the middle of the channel below its southmost
-# tile to the middle of the channel above its northmost one.
+# The table's fence is 32 rows tall (8.6 um, 207 um2 for 63 um2 of cells)
+# and centred on the channel between lanes 7 and 8. In the north band it
+# stood 400 um from the far end of the southern slice, and its paths there
+# missed setup by 60 ps after routing.
+if {![info exists members(u_axi_sampler_table)]} {
+    error "no cells of u_axi_sampler_table found"
+}
 set half_channel [expr {floor($channel / 2.0 / $row_height) * $row_height}]
-set band_units {}
+set table_mid    [expr {$tile_y(7) - $half_channel}]
+set table_y0     [expr {$table_mid - 16 * $row_height}]
+set table_y1     [expr {$table_mid + 16 * $row_height}]
+fence sampler_table $members(u_axi_sampler_table) [list [list 0 $table_y0 $west_width $table_y1]]
+
+# A slice's fence runs from the middle of the channel below its southmost
+# tile to the middle of the channel above its northmost one, less the
+# table's rows.
 foreach unit [lsort -dictionary [array names members]] {
-    if {$unit eq "u_control"} continue
+    if {$unit in {u_control u_axi_sampler_table}} continue
     if {![dict exists $unit_lanes $unit]} {
-        lappend band_units {*}$members($unit)
-        continue
+        error "$unit drives no operand pin of a tile and has no fence"
     }
     set lanes [lsort -integer [dict keys [dict get $unit_lanes $unit]]]
     set north_lane [lindex $lanes 0]
     set south_lane [lindex $lanes end]
     set y0 [expr {$south_lane == 15 ? $margin_y : $tile_y($south_lane) - $half_channel}]
     set y1 [expr {$north_lane == 0 ? $column_top : $tile_y($north_lane) + $tile_height + $channel - $half_channel}]
+    if {abs($y0 - $table_mid) < 1e-6} { set y0 $table_y1 }
+    if {abs($y1 - $table_mid) < 1e-6} { set y1 $table_y0 }
     fence "slice_lanes_${north_lane}_to_${south_lane}" $members($unit) [list [list 0 $y0 $west_width $y1]]
 }
-
-# The band leaves a gap where the clock enters, for the tree's root buffers
-set clock_gap_west [expr {floor(($clock_x - 10.0) / $site_width) * $site_width}]
-set clock_gap_east [expr {ceil(($clock_x + 10.0) / $site_width) * $site_width}]
-fence north_band $band_units [list \
-    [list 0 $column_top $clock_gap_west $core_top] \
-    [list $clock_gap_east $column_top $die_width $core_top]]
 
 # The control takes res_ready from mid-height on the east edge and tex_valid
 # and tex_last from mid-height on the west edge, and drives res_valid and

@@ -5,6 +5,13 @@
 set input [expr {$::env(STAGE) eq "gpl" ? "4_scan.odb" : "5_gpl.odb"}]
 source $::env(SCRIPTS)/top_load.tcl
 
+# The clock tree lands aclk after clk, since every path between the clocks
+# runs from aclk to clk: 37 ps at SS and 20 ps at FF at global route in run
+# top-grt-i. The ideal clocks of placement take 20 ps of that lag, so that
+# hold repair does not pad the sampler table's paths for a skew that the
+# tree takes away.
+set_clock_latency 20 [get_clocks aclk]
+
 # ============================================================================
 # Procedures
 # ============================================================================
@@ -247,6 +254,110 @@ set south      [spine_buffer res_ready_south $strip_x [expr {$port_y - 1.0}] $re
 spine_buffer res_ready_control $strip_x $port_y $res_root $res_control 0
 global_connect
 foreach object [concat $spine_insts $spine_nets [list $res_root]] { $object setDoNotTouch 1 }
+
+# ============================================================================
+# Scan enable distribution
+# ============================================================================
+# scan_en enters beside the clocks on the north edge and reaches every scan
+# flop, every clock gate's test enable and the 16 tiles. Each region gets a
+# buffer at the centre of its loads: each fence, each group of four tiles,
+# and the unfenced cells of each strip, the band and the channels. Two
+# spines carry the enable to them, one west along the band and down the
+# middle of the west strip, the other down the tiles' pin line, with a
+# repeater every 80 um. Gain buffering then builds the tree inside each
+# region. Without the spines, one branch of the tool's tree ran 200 um
+# unbuffered to the control and broke the slew limit once routed.
+
+set se_port [$block findBTerm scan_en]
+set se_root "NULL"
+foreach iterm [[$se_port getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set se_root [[[$iterm getInst] findITerm Y] getNet] }
+}
+if {$se_root eq "NULL" || [llength [[$se_port getNet] getITerms]] != 1} {
+    error "scan_en does not reach one port buffer"
+}
+
+set se_groups [dict create]
+foreach iterm [$se_root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set key tiles_[expr {[lsearch $tiles $inst] / 4}]
+    } elseif {[$inst getGroup] ne "NULL"} {
+        set key [[$inst getGroup] getName]
+    } else {
+        set key [region_of $inst]
+    }
+    dict lappend se_groups $key $iterm
+}
+
+foreach bpin [$se_port getBPins] {
+    set se_x [expr {([[$bpin getBBox] xMin] + [[$bpin getBBox] xMax]) / 2.0 / $dbu}]
+}
+set se_y [expr {[$core yMax] / double($dbu) - 2.0}]
+set west_x [expr {[dict get $column west] / 2.0 / $dbu}]
+set se_step 80.0
+
+# Point at distance d along a spine from the root
+proc se_point {spine d} {
+    global se_x se_y west_x
+    if {$spine eq "column"} { return [list $se_x [expr {$se_y - $d}]] }
+    set across [expr {$se_x - $west_x}]
+    if {$d <= $across} { return [list [expr {$se_x - $d}] $se_y] }
+    return [list $west_x [expr {$se_y - ($d - $across)}]]
+}
+
+# Output net of the k-th repeater of a spine, built on first use
+set se_repeaters [dict create]
+proc se_repeater {spine k} {
+    global se_repeaters se_root se_step
+    if {$k == 0} { return $se_root }
+    if {![dict exists $se_repeaters $spine,$k]} {
+        set input [se_repeater $spine [expr {$k - 1}]]
+        lassign [se_point $spine [expr {$k * $se_step}]] x y
+        set inst [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_en_${spine}_$k]
+        $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $input
+        set output [odb::dbNet_create $::block scan_en_${spine}_${k}_out]
+        [$inst findITerm Y] connect $output
+        dict set se_repeaters $spine,$k $output
+    }
+    return [dict get $se_repeaters $spine,$k]
+}
+
+set column_west [expr {[dict get $column west] / double($dbu)}]
+dict for {key loads} $se_groups {
+    set gx 0.0
+    set gy 0.0
+    foreach iterm $loads {
+        set box [$iterm getBBox]
+        set gx [expr {$gx + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set gy [expr {$gy + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set gx [expr {$gx / [llength $loads]}]
+    set gy [expr {$gy / [llength $loads]}]
+    if {$gx < $column_west} {
+        set spine west
+        set reach [expr {$se_x - $west_x + max(0.0, $se_y - $gy)}]
+    } else {
+        set spine column
+        set reach [expr {max(0.0, $se_y - $gy)}]
+    }
+    set k [expr {max(0, int(floor(($reach - 20.0) / $se_step)))}]
+    spine_buffer scan_en_$key $gx $gy [se_repeater $spine $k] $loads 0
+    puts [format "scan_en: %-22s %5d loads at (%6.1f, %6.1f) um, %s spine, repeater %d" \
+        $key [llength $loads] $gx $gy $spine $k]
+}
+global_connect
+
+# The spines are kept as built, once every region buffer hangs on them
+dict for {key net} $se_repeaters {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 1 }
+    }
+}
 
 # Gain-based buffering builds trees for the wide nets first (scan_en reaches
 # 5,100 flops along the 400 um strip), where plain repair strings 40 buffers

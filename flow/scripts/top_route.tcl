@@ -25,7 +25,7 @@ if {$stage eq "grt"} {
     set_wire_rc -clock -layer M5
     pin_access
     utl::teeStringBegin
-    global_route -use_cugr -allow_congestion -verbose
+    global_route -use_cugr -allow_congestion -verbose -congestion_report_file $reports/grt_congestion.rpt
     set log [utl::teeStringEnd]
     if {![regexp {Total wire overflow:\s+(\d+)} $log -> overflow]} {
         error "no overflow figure in the router's log"

@@ -15,7 +15,7 @@ SCOPES = ("tile", "top", "flat")
 MAX_INSERTION = 595.0
 MAX_SKEW = 100.0
 PORT_WINDOW = 30.0
-TRUNK_BUDGET = 230.0
+TRUNK_BUDGET = 285.0
 FLOP_LINE = r"(\S+) (\S+) (-?[\d.]+) (-?[\d.]+) ([01])"
 TILE_LINE = r"(\S+) (-?[\d.]+) (-?[\d.]+)"
 
@@ -101,14 +101,18 @@ def body():
                 if abs(spread[0]) > PORT_WINDOW:
                     failures.append(f"flat {corner} {clock}: port register {spread[1]} {spread[0]:+.1f} ps from the mean")
 
-            # The trunk to each tile, reported against its budget
+            # The trunk to each tile, held to its budget at SS
             if scope == "top":
                 tiles = read_table(out / f"clock_tree_top_{corner}.tiles", TILE_LINE)
                 trunk = max((float(early) + float(late)) / 2 for _, early, late in tiles)
                 report.append(f"top   {corner:6} trunk to the tile pins {trunk:.1f} ps (budget {TRUNK_BUDGET:.0f} ps at SS)")
+                if corner == "SS":
+                    figures.append(f"trunk {trunk:.0f}")
+                    if trunk > TRUNK_BUDGET:
+                        failures.append(f"top SS: trunk to the tile pins {trunk:.1f} ps")
 
     (out / "clock_tree.rpt").write_text("\n".join(report) + "\n")
-    limits = f"limits {MAX_INSERTION:.0f}, {MAX_SKEW:.0f} and {PORT_WINDOW:.0f} ps"
+    limits = f"limits {MAX_INSERTION:.0f}, {MAX_SKEW:.0f}, {PORT_WINDOW:.0f} and trunk {TRUNK_BUDGET:.0f} ps"
     return failures, "; ".join(figures) + f" ({limits}), table {out / 'clock_tree.rpt'}"
 
 
