@@ -130,14 +130,22 @@ for {set round 1} {$round <= 4} {incr round} {
 # global and detailed router route them again among the others.
 
 # Each search frees the paths of the one before, so pins are kept as
-# database objects at once
+# database objects at once. Endpoints within 3 ps of a hold miss count as
+# well, since sign-off extracts the wires again on its own: in run
+# top-route-f it read -2.9 ps at SS where this step's extraction had read
+# +0.8 ps at FF and no miss at SS.
+set hold_margin 3.0
 set endpoints {}
 foreach scene {ss ff} {
     foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 \
-                          -endpoint_path_count 1 -slack_max 0.0] {
+                          -endpoint_path_count 1 -slack_max $hold_margin] {
         set iterm [sta::sta_to_db_pin [$path_end pin]]
         if {$iterm eq "" || $iterm eq "NULL"} {
-            error "a hold endpoint is a port, which this step cannot buffer"
+            if {[$path_end slack] < 0.0} {
+                error "a hold endpoint is a port, which this step cannot buffer"
+            }
+            puts "eco: port [get_full_name [$path_end pin]] within the hold margin is left as it is"
+            continue
         }
         if {$iterm ni $endpoints} { lappend endpoints $iterm }
     }
