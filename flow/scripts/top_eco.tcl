@@ -158,6 +158,9 @@ set slew_report [utl::teeStringEnd]
 set slew_loads [dict create]
 foreach line [split $slew_report "\n"] {
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    if {[$block findBTerm $name] ne "NULL"} {
+        error "slew violation at the port $name, which this step does not buffer"
+    }
     set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
     if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isInputSignal]} {
         error "slew violation at $name, which is no input pin of a cell"

@@ -164,6 +164,48 @@ if {$stage eq "gpl"} {
 # Electrical repair
 # ============================================================================
 
+# Synthesis drives each reserved bit of s_axi_rdata through a BUFx2 from one
+# tie net. The buffers belong to the sampler table and so stood in its fence
+# at mid-height, 210 um from their pins, and the tool repairs no constant
+# net: the pins read up to 995 ps of slew at global route (run top-grt-k).
+# Each such buffer is replaced by a tie cell of the same level at its pin.
+set replaced 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] != 1
+        || [llength [$output getITerms]] != 1} continue
+    set tie ""
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName]]} {
+            set tie [[$iterm getInst] getMaster]
+            set tie_pin [[$iterm getMTerm] getName]
+        }
+    }
+    if {$tie eq ""} continue
+    set bterm [lindex [$output getBTerms] 0]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    set cell [odb::dbInst_create $block $tie ${name}_tie]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$tie getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$tie getHeight])}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm $tie_pin] connect $output
+    lappend tie_nets $input
+    incr replaced
+}
+foreach net [lsort -unique $tie_nets] {
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+        odb::dbNet_destroy $net
+    }
+}
+puts "constant outputs: $replaced buffers replaced by tie cells at their pins"
+
 # One tie cell beside each pin that it holds, in place of one tie cell for
 # the whole macro (the tiles' op_channel pins)
 set ties {}
