@@ -37,7 +37,8 @@ File                                    Content
                                         merged
 ``matsu_tfu.lef``                       Outline, pins and blockages of the routed
                                         macro
-Liberty views                           Timing models at SS, TT and FF (section 7)
+``matsu_tfu_CORNER_early.lib``,        Early and late timing models at SS, TT
+``matsu_tfu_CORNER_late.lib``           and FF (section 7)
 ``matsu_tfu.v``                         Netlist of the macro, with the sixteen
                                         instances of ``tfu_lane``
 ``tfu_lane.v``                          Netlist of the tile
@@ -250,8 +251,59 @@ against ``clk``.
 7. Timing views
 ===============
 
-This section gives the macro's Liberty views and the way a chip-level
-timer reads them.
+The macro has an early and a late Liberty view at each of SS, TT and FF
+(``matsu_tfu_CORNER_early.lib`` and ``matsu_tfu_CORNER_late.lib``). Both are
+written from flat timing of the routed macro, with every tile netlist linked
+in with its own parasitics, in ``func`` mode. The 5% OCV of the Matsu-TFU
+specification is already in their values. A chip timer reads the late view
+for max analysis and the early view for min analysis, and does not derate
+the macro again. The arcs of the two views are given below.
+
+============================== ======================================= =======================================
+Arc                            Late view                               Early view
+============================== ======================================= =======================================
+Setup at each input            Late data path, early clock path        Same value
+Hold at each input             Early data path, late clock path        Same value
+Clock-to-output at each output Late clock and data paths (latest)      Early clock and data paths (earliest)
+Clock tree paths of ``clk``    Earliest and latest arrival at the      Earliest and latest arrival at the
+and ``aclk``                   flops with the late derate              flops with the early derate
+============================== ======================================= =======================================
+
+Every arc counts from the clock at the macro's pin, includes the macro's own
+clock tree and holds no clock uncertainty, which the chip adds. The clock
+tree paths serve clock balancing only. The checks are single values and do
+not vary with the slew at the pins. Each clock-to-output table gives the
+timed value at the 10 fF of the port budgets and follows the slope of the
+port's driver at other loads. ``scan_en`` has no arcs, since ``func`` mode
+holds it low. ``scan_in[55]`` and ``scan_out[55]`` have their arcs on
+``aclk``.
+
+With one corner a session, OpenSTA reads the views as below, where
+``u_tfu`` stands for the macro's instance in the chip.
+
+.. code-block:: tcl
+
+   read_liberty -max matsu_tfu_ss_late.lib
+   read_liberty -min matsu_tfu_ss_early.lib
+   # chip libraries, netlist, link_design, and the chip's SDC with its 5% OCV
+   foreach type {-cell_delay -cell_check} {
+       set_timing_derate -early $type 1.0 [get_cells u_tfu]
+       set_timing_derate -late  $type 1.0 [get_cells u_tfu]
+   }
+
+The derate on the instance overrides the chip's global derates for the
+macro's arcs alone, so the clock-to-output arcs are not derated twice. The
+chip's own cells and nets keep their derates. With several corners in one
+session, each pair is read with ``-corner`` (for example ``read_liberty
+-corner ss -max matsu_tfu_ss_late.lib``). A timer that reads only one of the
+two views is not supported, because it would see only the latest or only
+the earliest clock-to-output.
+
+The own check ``liberty_views`` reads the views in this way in a parent
+netlist and compares every arc with flat timing of the routed macro. Both
+sides have the same clocks, 5% derates, uncertainty and 10 fF loads. The
+tile's own Liberty views are internal to the macro's closure and are not
+part of the hand-off (Matsu-TFU specification, section 10.4).
 
 8. Resets
 =========

@@ -675,12 +675,12 @@ signal track, took the check from 2.86% to 2.10% and were not enough.
 
 M8 and M9 carry no signals, so their denser mesh costs no track. Over the
 column the M7 straps are unchanged and take about 22 of the 169 M7 tracks
-in each 10.8 um. In the west strip the narrower straps take about as many
-tracks as the first grid's, as listed below for the strip's 24.2 um. A via
-stack's landings on M3 and M5 are about as wide as its strap and stand on
-every rail of its net, 0.54 um apart, so the vertical tracks under a strap
-are lost there. On M4 and M6 a landing blocks the track over its rail for
-the width of the strap.
+in each 10.8 um. In the west strip the ten narrow straps take somewhat
+more tracks than the first grid's five wide ones, as listed below for the
+strip's 24.2 um. A via stack's landings on M3 and M5 are about as wide as
+its strap and stand on every rail of its net, 0.54 um apart, so the
+vertical tracks under a strap are lost there. On M4 and M6 a landing
+blocks the track over its rail for the width of the strap.
 
 ======== ================ ==================== ====================
 Layer    Tracks, strip    First grid           This grid
