@@ -215,9 +215,10 @@ fix is given, and the run or check that shows the result is named.
      - ``aclk`` was padded to land 60 ps before ``clk``, so hold repair put
        chains of HB4 cells on the table's paths into the slices, which then
        missed setup by 60 ps once routed.
-     - Every crossing runs from ``aclk`` to ``clk``, so ``aclk`` lands 40 ps
-       after ``clk`` (specification, section 7.3), and placement's ideal
-       clocks take the lag.
+     - Every crossing runs from ``aclk`` to ``clk``, so ``aclk`` is padded
+       to 20 ps after the ``clk`` target on the tree's estimate
+       (specification, section 7.3), and placement's ideal clocks take 20 ps
+       of lag.
      - Hold and setup of the table's paths at the tree and after routing.
    * - C5
      - The top's grid was thin where the current is: the west strip reached
@@ -251,3 +252,18 @@ fix is given, and the run or check that shows the result is named.
      - The scan shift simulation failed once to compile at 8 jobs.
      - Verilation and compilation run as two steps.
      - ``scan_shift`` at 8 jobs from an empty build folder.
+   * - C11
+     - The 25 reserved bits of ``s_axi_rdata`` are driven by buffers from a
+       tie net. They moved with the sampler table to mid-height, 210 um
+       from their pins, and reached 995 ps of slew, which the tool does not
+       repair on a constant net.
+     - Placement replaces each with a tie cell at its pin.
+     - Electrical reports of the flow; sign-off's electrical checks.
+   * - C12
+     - The tiles' registers were balanced to the top's on the tree's
+       estimate, but once routed the trunk on M7 came out 24 ps faster and
+       the slices' trees spread 60 ps above their target, so the tiles stood
+       40 to 55 ps before the mean arrival from which ``res_ready`` counts.
+     - The tiles' leaves are padded to 20 ps after the west strip's mean on
+       the estimate (specification, section 7.2).
+     - Global route of the top; ``clock_tree``.

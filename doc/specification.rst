@@ -545,6 +545,14 @@ Skew between any two flops         Under 100 ps
 Registers on port paths            Within 30 ps of the mean arrival
 ================================== =====================================
 
+The branches of the slices and the control are padded to the tiles'
+estimated register arrival, or to the latest branch if that is later. The
+trunk, routed on M7, then reads about 24 ps faster than the estimate with
+the wire of M5, while the slices' trees keep their estimate and spread their
+registers over about 60 ps. The tiles' leaves are therefore padded last, to
+20 ps after the west strip's mean register arrival on the estimate, so that
+the tiles stand near the mean arrival from which the port delays count.
+
 The first budget gave the trunk 230 ps, from a tile tree of 250 ps and a
 sum of 480 ps, and kept no margin for the chip. The routed trunk took
 254.9 ps in run top-route-f, five BUFx24 stages on 420 um of wire, which
@@ -561,10 +569,14 @@ off the mean on this kit (Matsu-TFU design review, section 1, finding R16).
 channel at mid-height and runs west along it to a tap at the sampler table.
 Its branches are padded to the ``clk`` arrival at the crossing registers
 (section 5.3), so that the crossings see only the skew between the two pins.
-The trees are balanced on an estimate with the wire of M5, in which the
-trunk, routed on M7, reads about 60 ps slower than extracted, so ``aclk``
-is padded to 60 ps short of the estimated ``clk`` target. The two pins must
-arrive within 30 ps of each other (Matsu-TFU interface, section 2.1).
+Every path between the two clocks runs from ``aclk`` to ``clk`` in
+``func`` and ``shift``: the sampler table's entries and its reset register.
+Those paths carry 38 ps of hold uncertainty, so ``aclk`` is padded to land
+20 ps after the ``clk`` target on the estimate, and placement gives the
+ideal ``aclk`` 20 ps of latency. Landing ``aclk`` 60 ps early instead made
+hold repair pad the table's paths with delay cells, which then missed setup
+after routing. The two pins must arrive within 30 ps of each other
+(Matsu-TFU interface, section 2.1).
 
 8. Power
 ========

@@ -188,6 +188,83 @@ Records of the runs that decided something are listed below the table.
      - 16 (deck)
      - 22,557
      - 3,704
+   * - top-grt-h
+     - 74ad2da, uncommitted changes
+     - global route
+     - -60.6
+     - -2,394
+     - 1.0
+     - 4
+     - n/a
+     - 23,409
+     - 3,788
+
+   * - top-grt-i
+     - 74ad2da, uncommitted changes
+     - global route
+     - -41.6
+     - -6,323
+     - 1.4
+     - 1
+     - n/a
+     - 22,783
+     - 3,725
+
+   * - top-grt-j
+     - 74ad2da, uncommitted changes
+     - global route
+     - -56.0
+     - -2,063
+     - -3.0
+     - 5
+     - n/a
+     - 23,056
+     - 3,752
+
+   * - top-grt-k
+     - 784fa98
+     - global route
+     - -48.8
+     - -2,381
+     - 2.9
+     - 0
+     - n/a
+     - 23,088
+     - 3,756
+
+   * - top-route-k
+     - 784fa98 to 9343629
+     - ECO (stopped on port slew)
+     - -14.1 before the ECO
+     - -455
+     - 3.8
+     - 0
+     - 0 (router)
+     - n/a
+     - n/a
+
+   * - top-grt-l
+     - 784fa98, closing strap pair not committed
+     - global route
+     - -48.6
+     - -2,438
+     - -1.1
+     - 1
+     - n/a
+     - 23,088
+     - 3,756
+
+   * - top-grt-m
+     - a1f3f7e
+     - global route
+     - -48.8
+     - -2,372
+     - 2.9
+     - 0
+     - n/a
+     - 23,063
+     - 3,754
+
 
 Records:
 
@@ -200,3 +277,5 @@ Records:
   views.
 - matsu_tfu-closure.rst: the top's global routes c to g, the route of run
   f, its repair, the ECO and the sign-off run.
+- matsu_tfu-closure-2.rst: the top's second closure pass, global routes h to m,
+  the route of run m, its ECO and the sign-off run.
