@@ -167,28 +167,28 @@ to 55
 The macro is placed in orientation R0 only, so that the footprint link
 faces west, the result link faces east and the supply straps keep the
 phase given below. Its M8 and M9 straps are listed below, as centres from
-the south-west corner in um. Every strap is 1.6 um wide, and the two
-supplies alternate every 10.8 um.
+the south-west corner in um (run top-route-m). Every strap is 1.6 um wide,
+and the two supplies alternate every 5.4 um.
 
 ===== ========== ======= ============================ ============================ =========================
 Layer Direction  Pitch   VSS                          VDD                          Extent
 ===== ========== ======= ============================ ============================ =========================
-M9    Vertical   21.6    x = 2.0 + 21.6 *k*,          x = 12.8 + 21.6 *k*,         y = 0.261 to 424.449,
-                         *k* = 0 to 10                *k* = 0 to 9                 pins over their length
-M8    Horizontal 21.6    y = 2.27 + 21.6 *k*,         y = 13.07 + 21.6 *k*,        Full width, pins at the
-                         *k* = 0 to 19                *k* = 0 to 19                west and east edges
+M9    Vertical   10.8    x = 2.0 + 10.8 *k*,          x = 7.4 + 10.8 *k*,          Full height, pins over
+                         *k* = 0 to 20                *k* = 0 to 20                their length
+M8    Horizontal 10.8    y = 2.27 + 10.8 *k*,         y = 7.67 + 10.8 *k*,         Full width, pins at the
+                         *k* = 0 to 39                *k* = 0 to 38                west and east edges
 ===== ========== ======= ============================ ============================ =========================
 
-The chip's M8 and M9 grids over the array use the same pitch of 21.6 um and
-the same phase, and every copy's origin lies on a multiple of 21.6 um from
+The chip's M8 and M9 grids over the array use the same pitch of 10.8 um and
+the same phase, and every copy's origin lies on a multiple of 10.8 um from
 the grid's origin in both directions. The M9 straps of copies one above the
 other then meet across the gap on the same x, and the M8 straps of copies
 side by side meet at the same y. The pitch from copy to copy is at least
-237.6 um side by side (a gap of 12.96 um) and 432.0 um one above the other
-(a gap of 7.29 um). A pitch that is an odd multiple of 10.8 um
-would put a ``VDD`` strap on a ``VSS`` strap. The width of each gap is set
-by what the chip places in it, the texture cache and the shader core
-beside the macro and the routes to the north pins above it.
+226.8 um side by side (a gap of 2.16 um) and 432.0 um one above the other
+(a gap of 7.29 um). A pitch that is an odd multiple of 5.4 um would put a
+``VDD`` strap on a ``VSS`` strap. The width of each gap is set by what the
+chip places in it, the texture cache and the shader core beside the macro
+and the routes to the north pins above it.
 
 The LEF blocks M1 to M9 and the threshold-voltage layers over the whole
 outline above y = 0.243 um, so the chip neither places nor routes over the
@@ -216,26 +216,27 @@ chip-level timing run on the model cannot show a violation of this skew.
 The check is made on the chip's own clock arrival at the two pins.
 
 The chip balances the macro against the texture cache and the shader core
-on the clock arrival at the macro's registers. The arrivals are listed
-below in ps from the pin. The mean is taken over the top's own registers,
-midway between early and late with 5% OCV, as the sign-off run measured
-it, and the port budgets count from it. The earliest and latest registers,
-the tiles' registers included, are without OCV, from the own check
-``liberty_views``.
+on the clock arrival at the macro's registers. The earliest and latest
+arrivals at the flops, the tiles' flops included, are listed below in ps
+from the pin, as the clock tree paths of the early and the late Liberty
+views give them with 5% OCV (run top-route-m). The own check
+``liberty_views`` found them equal to flat timing.
 
-====== ========= ========= ========= ========== ========== ==========
-Corner ``clk``   ``clk``   ``clk``   ``aclk``   ``aclk``   ``aclk``
-       mean      earliest  latest    mean       earliest   latest
-====== ========= ========= ========= ========== ========== ==========
-SS     457.6     413.8     474.4     460.2      435.8      465.3
-TT     353.8     319.8     367.3     337.0      319.4      340.8
-FF     293.9     265.5     306.0     265.0      251.6      268.3
-====== ========= ========= ========= ========== ========== ==========
+====== =========== =========== ============ ============
+Corner ``clk``     ``clk``     ``aclk``     ``aclk``
+       earliest    latest      earliest     latest
+====== =========== =========== ============ ============
+SS     420.8       580.8       472.0        597.4
+TT     328.4       447.6       353.9        434.1
+FF     273.3       372.6       284.9        344.0
+====== =========== =========== ============ ============
 
-Inside the macro the insertion delay of either clock is at most 595 ps
-from the pin to any flop at SS with OCV, and the skew is within 100 ps. The
-own check ``clock_tree`` measured 508 ps of insertion and 37 ps of skew at
-SS, with the registers on port paths within 16 ps of the mean.
+Inside the macro the insertion delay of either clock must be at most 595 ps
+from the pin to any flop at SS with OCV, and the skew within 100 ps. The
+own check ``clock_tree`` measured 565 ps of insertion for ``clk`` and
+564 ps for ``aclk`` at SS, with 63 ps of skew, on the same run. The late
+view's latest ``aclk`` path reads 597.4 ps, 2.4 ps over the limit, and the
+two measures were not reconciled (section 12).
 
 6. Port timing
 ==============
@@ -386,7 +387,9 @@ enable of every gate.
 ----------
 
 The power at the bench's workload (``func`` mode, 889 ps) is given below.
-The sign-off run measured it at TT only. Each tile counts with the 10.02 mW
+The sign-off run measured it at TT only. Run top-route-m gave 183.7 mW in
+all; the split below is that of run top-route-f (183.5 mW), whose top
+differs in placement and clock tree only. Each tile counts with the 10.02 mW
 of its own run (tile-route-b), and the activity comes from a simulation
 without cell delays, so glitch power is left out.
 
@@ -411,26 +414,22 @@ corner's full supply at every M9 strap of the macro, the same on all of
 them, as the drop analysis assumed. The drop of the chip grid up to the
 pins comes out of the chip's own supply margin.
 
-The measured drops are listed below.
+The measured drops are listed below, at TT.
 
 =============================================== ======= ============ ============
 Figure                                          VDD     VSS          Run
 =============================================== ======= ============ ============
-Top, sign-off, where each tile's current enters 2.79%   2.43%        top-route-f
-the grid (a tool item)
-Top, sign-off, the top's own cells              1.81%   1.94%        top-route-f
-Top, own check ``ir_spread``, west strip, at a  2.86%   2.52%        top-route-f
-vectorless activity of 0.1
-Top, own check ``ir_spread``, tile pins         0.24%   Not recorded top-route-f
+Top, sign-off, worst node, each tile's current  1.74%   1.28%        top-route-m
+entering at its pin shapes' centres
+Top, own check ``ir_spread``, worst node, at a  1.00%   1.22%        top-route-m
+vectorless activity of 0.1 for the top's cells
 Tile, sign-off, from its M6 pins                0.32%   0.33%        tile-route-b
 =============================================== ======= ============ ============
 
-The top stands above its 2% share at its worst points, so the macro does
-not yet keep within the 3%. The sign-off analysis gives each tile one node
-per supply pin shape at the shape's centre, so its first row overstates
-the drop at the tiles. The own check spreads each tile's current along its
-pins, and its activity of 0.1 gives the top's cells 36.5 mW against 23.2 mW
-at the bench's activity.
+The top stays within its 2% share and the tile within its 1%, so the macro
+keeps within the 3%. The sign-off analysis gives each tile one node per
+supply pin shape at the shape's centre, so its figure is highest at those
+points. The own check spreads each tile's current along its pins.
 
 11. Latency
 ===========
@@ -444,19 +443,22 @@ its workload run, and the sign-off goal holds it to 16 cycles at most.
 12. Not checked and open
 ========================
 
-The last sign-off run of the macro ended SIGNOFF FAIL with 22 checks
-passing. The items below were open in it or were not checked at all.
+The last sign-off run of the macro is that of run top-route-m. The items
+below were open in it or were not checked at all.
 
-- Hold misses by 2.9 ps at SS on ``scan_in[55]``, which was then timed
-  against ``clk``.
-- Sixteen markers of M5.S.2 (40 nm between line ends) stand at the north
-  pins from x = 28 um, where a wire of another net ends on a pin's track
-  just below the pin. Whether the chip's wires to those pins add markers
-  was not checked.
-- One pin inside the macro has 381 ps of slew at SS against 320 ps.
-- The drop stands above the top's share (section 10.2).
-- Flat timing of the routed macro misses hold by 11.4 ps at SS (own check
-  ``flat_timing``).
+- One short on M6 between ``op_probes[26]`` and tile 8, 43 nm inside the
+  tile's outline (sign-off's ``routing`` check).
+- Two clock pins of slice 3 (``last`` and ``level``) have 77.2 ps of clock
+  slew at TT against 60 ps.
+- The clock trunk takes 300.1 ps to the tile pins at SS against its
+  285 ps budget, and one input register stands 33.0 ps before the mean
+  clock arrival against 30 ps (own check ``clock_tree``).
+- The late view's latest ``aclk`` clock tree path reads 597.4 ps at SS,
+  against 564 ps from the own check ``clock_tree``; the two were not
+  reconciled.
+- The tile views read up to 2.0 ps (setup) and 4.0 ps (outputs' hold)
+  better than flat timing at SS (own check ``flat_timing``); they serve
+  only the macro's closure.
 - The LEF carries no antenna figures for its pins, so the chip's antenna
   check cannot count the macro's side of a net.
 - No DRC was run on the macro abutted to the texture cache, the shader core

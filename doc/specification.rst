@@ -728,8 +728,10 @@ Tile pins      0.24, 0.19     0.07, 0.08     2.72, 2.36     1.73, 1.28
 
 The sign-off tool's own figures for the first grid were 2.79% and 2.43% at
 the tile pins and 1.81% and 1.94% in the top's cells (run top-route-f),
-close to the whole-pin columns. Its check has not been run on this grid,
-which needs a routed layout.
+close to the whole-pin columns. On the routed layout of run top-route-m,
+with this grid, the sign-off tool gave 1.74% on ``VDD`` and 1.28% on
+``VSS``, and the own check with the pins cut into pieces 1.00% and 1.22%
+in the west strip.
 
 9. Scan
 =======

@@ -177,3 +177,136 @@ pins. Placement now replaces each such buffer with a tie cell of the same
 level at its pin (run top-grt-m), and no pin is over the slew limit at
 placement or global route. The ECO now names a port over the limit instead
 of failing to look it up.
+
+6. Route and ECO of run top-route-m
+===================================
+
+Run top-grt-m was routed with 8 threads. Its stages are listed below.
+
+=========== ======== ========================================================
+Stage       Time, s  Result
+=========== ======== ========================================================
+route       1,823    Two markers left: an M2 spacing at tile 13's west edge
+                     (``op_valid[14]``) and a short on M6 at tile 8's west
+                     edge (``op_probes[26]``)
+route_fix   1,002    The two markers' nets routed again; the M6 short of
+                     ``op_probes[26]`` stays, 43 nm inside tile 8's outline
+                     at (24.19, 192.70) um
+eco         98       Setup -13.5 ps before, one round of 176 LVT-to-SLVT
+                     swaps, +1.2 ps after; hold +3.9 ps; no endpoint within
+                     the 3 ps hold margin and no pin over the slew limit, so
+                     no buffer and no new route
+=========== ======== ========================================================
+
+The run of record of the first pass needed 466 swaps from -60.2 ps. The
+clocks read as below once extracted (ps, the flow's own extraction).
+
+============ ======= ======= ======= =======
+Region       Corner  Min     Mean    Max
+============ ======= ======= ======= =======
+Tiles        SS      493.5   495.3   499.3
+West strip   SS      462.3   491.0   525.3
+Channels     SS      473.2   473.9   474.7
+``aclk``     SS      517.6   521.7   524.8
+Tiles        FF      312.0   313.7   316.4
+West strip   FF      299.3   315.7   336.7
+``aclk``     FF      309.6   312.7   314.7
+============ ======= ======= ======= =======
+
+The tiles now stand within 5 ps of the west strip's mean arrival at SS.
+``aclk`` stands 31 ps after it at SS and 3 ps before it at FF.
+
+7. The M6 short at tile 8
+=========================
+
+The router's last marker in run top-route-m, and the one open item of
+sign-off's ``routing`` check, is a short on M6 between ``op_probes[26]``
+and tile 8, 43 nm inside the tile's outline, where the net reaches the
+tile's M4 pin ``op_probes[2]`` from above. Three repairs were tried on a
+copy of the routed database (run top-route-n), each routing the marker's
+nets again among the others.
+
+================================================ ==========================
+Repair                                           Short left at
+================================================ ==========================
+Net routed again (``route_fix`` of run m)        (24.19, 192.70) um
+Blockage on M6 over the marker, 0.1 um larger     (24.19, 193.09) um
+Blockage on M6, 0.1 um wider and 1 um longer at   (24.19, 194.05) um
+each end
+================================================ ==========================
+
+Each time the router moved the via along the pin's edge and put its M6
+landing inside the tile's outline again. The tile's abstract leaves M5 and
+M6 open over its edge pins, so the router may reach an M4 pin from above.
+The next fix is a routing blockage on M5 and M6 over the tiles' west-edge
+pins before detailed routing, so that every operand pin is reached on M4.
+It needs a new detailed route and was not run. The ``route_fix`` stage
+keeps the blockage of the third attempt, which does no harm where no marker
+is.
+
+8. Clock slew in slice 3
+========================
+
+Sign-off's ``clocks`` check found two clock pins at 77.2 ps of slew at TT,
+against 60 ps: the registers ``last`` and ``level`` of slice 3. They stand
+at the north edge of the slice's fence, at y = 103.95 um, beside the
+handshake pins at mid-height, while the other 14 loads of their leaf buffer
+stand at (3 to 4, 17 to 26) um, 70 um away. The tool's sink clustering put
+them on one leaf. The fix belongs to the clock tree stage (a leaf of their
+own, or a cluster limit by distance) and was not run.
+
+9. Sign-off of run top-route-m
+==============================
+
+The full ``signoff`` run of run top-route-m (at commit 013e7e3, 8 jobs,
+with ``--record``) ended as below.
+
+::
+
+    FAIL  routing      5 of 6 items passed, 657 s
+            fail rules/Short/M6: 1 in .../routing/violations.txt: inst:g_lane[8].u_lane and op_probes[26] at 24.213 192.720 um
+    FAIL  clocks       14 of 16 items passed, 1978 s
+            fail slew/func/TT: 77.243 ps (at most 60), g_sample[3].u_slice/last$_DFF_P_/CLK; 2 of 5202 pins over
+    FAIL  drc          3 of 4 items passed, 3329 s
+            fail pending/rule/M5.S.2: nothing fails under the pending row matsu_tfu:drc:rule/M5.S.2: remove the row
+    SIGNOFF FAIL matsu_tfu (not signed off): 25 passed; failed: routing, drc, slack, clocks, electrical; not applicable: frozen, antenna, faults, record
+
+``slack`` and ``electrical`` failed in the same way as ``drc``, only on
+rows of the pending list under which nothing failed: the hold miss of
+``scan_in[55]`` is gone with its ports on ``aclk``, the slew pin with the
+``scan_en`` spines, and the M5.S.2 markers with the shorter north pins.
+Those rows are removed. Setup is +1.2 ps and hold +2.3 ps, ``ir`` passes
+with 1.74% on ``VDD`` and 1.28% on ``VSS``, ``lvs`` passes, and the goals,
+the outline's 95,407 um2 among them, are met. The power at TT is 183.7 mW.
+
+The own checks ran on the same layout and on sign-off's netlist and
+parasitics. Their results are below.
+
+================= ======= =======================================================
+Check             Result  Figures
+================= ======= =======================================================
+slvt_share        PASS    Top 3.6%, tile 6.9%, flat 6.7%
+outline           PASS    224.64 x 424.71 um, every target met
+x_after_reset     PASS    No unknown control output after reset
+scan_shift        PASS    56 chains of 85 to 731 flops, 37,826 flops
+clock_tree        FAIL    Trunk 300.1 ps against 285 ps; port register
+                          ``g_sample[0].u_slice/texel[83]`` 33.0 ps before the
+                          mean against 30 ps; insertion 565 ps, skew 63 ps
+flat_timing       FAIL    Every flat slack met (SS setup +1.2 ps, FF hold
+                          +2.1 ps); tile views up to 2.0 ps above flat on input
+                          setup and 4.0 ps on output hold at SS, against 1 ps
+liberty_views     PASS    0.7 ps at SS, TT and FF
+ir_spread         PASS    1.00% on ``VDD``, 1.22% on ``VSS``
+================= ======= =======================================================
+
+The tile views' optimism is the same 1.9 to 2.0 ps at every input pin of
+every group at SS, with the guard band of 2 ps already in, so it is an
+offset of the views and not of one path; its cause was not found. The
+trunk exceeds its budget because each tile's leaf now carries a pad, which
+balanced the tiles with the west strip's registers; the slices' trees,
+whose spread of 63 ps sets both that pad and the port register's offset,
+are the next work on the clock.
+
+``make signoff`` was not run from a clean checkout at the final commit.
+The tile, rebuilt in this session from global placement with 8 threads,
+gave the same 9_route.odb, final DEF, GDS and netlist as run tile-route-b.

@@ -264,6 +264,27 @@ Records of the runs that decided something are listed below the table.
      - n/a
      - 23,063
      - 3,754
+   * - top-route-m
+     - a1f3f7e
+     - sign-off (SIGNOFF FAIL)
+     - 1.2
+     - 0
+     - 2.3
+     - 0
+     - 1 (router, M6 short)
+     - 23,063
+     - 3,754
+
+   * - top-route-n
+     - 013e7e3 (route_fix of run m again)
+     - route_fix and ECO
+     - 1.2
+     - 0
+     - 3.9
+     - 0
+     - 1 (router, M6 short)
+     - 23,063
+     - 3,754
 
 
 Records:

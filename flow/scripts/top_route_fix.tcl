@@ -17,20 +17,35 @@ source $::env(SCRIPTS)/top_load.tcl
 set stream [open $reports/route_drc.rpt]
 set report [read $stream]
 close $stream
-
 set markers 0
 set names {}
+set edge_markers {}
+set on_tile 0
 foreach line [split $report "\n"] {
-    if {[string match "violation type:*" $line]} { incr markers }
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source [split [string trim $sources] " "] {
-        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-            lappend names $name
+    if {[string match "violation type:*" $line]} {
+        incr markers
+        set on_tile 0
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source [split [string trim $sources] " "] {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+                lappend names $name
+            }
+            if {[regexp {^inst:(.+)$} $source -> inst_name]} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+                if {$inst eq "NULL"} { set inst [$block findInst $inst_name] }
+                if {$inst ne "NULL" && [[$inst getMaster] isBlock]} { set on_tile 1 }
+            }
         }
+    }
+    if {$on_tile && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line \
+            -> x0 y0 x1 y1 layer]} {
+        lappend edge_markers [list $layer $x0 $y0 $x1 $y1]
+        set on_tile 0
     }
 }
 set names [lsort -unique $names]
-puts "route_fix: $markers markers, [llength $names] nets to route again"
+puts "route_fix: $markers markers, [llength $names] nets to route again, [llength $edge_markers] at a tile's edge"
 
 if {$markers} {
     foreach name $names {
@@ -42,13 +57,35 @@ if {$markers} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+
+    # A wire that the router put over a tile's pin, inside the tile's
+    # outline, comes back when its net is routed again (op_probes[26] on M6
+    # at tile 8 in run top-route-m, and 0.35 um further north with a
+    # blockage of the marker alone). A blockage 0.1 um wider than the marker
+    # and 1 um longer at each end holds the router off the pin's edge for
+    # this route and goes again afterwards. Below M5 no blockage is set,
+    # since cells' pins and their first wires must stay free there.
+    set blockages {}
+    foreach marker $edge_markers {
+        lassign $marker layer x0 y0 x1 y1
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        if {[$tech_layer getRoutingLevel] < 5} continue
+        lappend blockages [odb::dbObstruction_create $block $tech_layer \
+            [expr {round(($x0 - 0.1) * $dbu)}] [expr {round(($y0 - 1.0) * $dbu)}] \
+            [expr {round(($x1 + 0.1) * $dbu)}] [expr {round(($y1 + 1.0) * $dbu)}]]
+    }
     detailed_route \
         -output_drc $reports/route_fix_drc.rpt \
         -drc_report_iter_step 5 \
         -verbose 1
+    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
     if {![design_is_routed]} {
         error "nets are left unrouted"
     }
+    set stream [open $reports/route_fix_drc.rpt]
+    set left [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    puts "route_fix: $left markers left"
     global_connect
     check_supplies
 }
