@@ -196,7 +196,7 @@ fix is given, and the run or check that shows the result is named.
        with 38 ps of hold uncertainty (-2.9 ps at SS).
      - ``scan_in[55]`` and ``scan_out[55]`` are timed against ``aclk`` in
        both modes (Matsu-TFU interface, section 6).
-     - Sign-off timing of the top.
+     - Sign-off timing of the top: hold +2.3 ps (run top-route-m).
    * - C2
      - Flat hold was -11.4 ps at SS where the tile views showed none: a
        tile view held one clock insertion and one clock-to-output value,
@@ -204,13 +204,17 @@ fix is given, and the run or check that shows the result is named.
      - The tile views carry the tile tree's derates in their checks and an
        early clock-to-output arc (section 10.4 of the specification).
      - ``flat_timing``, which prints its worst paths, and the view-against-
-       flat table per port group.
+       flat table per port group: flat hold +2.1 ps at FF; the views still
+       read up to 2.0 ps (setup) and 4.0 ps (output hold) above flat at SS
+       (run top-route-m), an open item.
    * - C3
      - The sampler table stood in the north band, about 400 um from the far
        end of the southern slice.
      - The table has its own fence at mid-height of the west strip
        (specification, section 6.1).
-     - Placement and global route of the top.
+     - Placement and global route of the top: no table path among the
+       worst forty at global route, and 176 swaps in the ECO against 466
+       (run top-route-m).
    * - C4
      - ``aclk`` was padded to land 60 ps before ``clk``, so hold repair put
        chains of HB4 cells on the table's paths into the slices, which then
@@ -225,24 +229,27 @@ fix is given, and the run or check that shows the result is named.
        2.86% in ``ir_spread``.
      - The grid is derived from each region's current (specification,
        section 8).
-     - Sign-off's ``ir`` and ``ir_spread``.
+     - Sign-off's ``ir`` (1.74%) and ``ir_spread`` (1.22%), run
+       top-route-m.
    * - C6
      - The scan enable's branch to the control unit was a 200 um wire with no
        repeater (381 ps of slew).
      - One tree per region with repeaters every 80 um along two spines,
        built at placement (specification, section 9).
-     - Sign-off's electrical checks.
+     - Sign-off's electrical checks: no pin over the limit (run
+       top-route-m).
    * - C7
      - 16 M5.S.2 markers at the north pins: the M5 pads of the grid's via
        stacks on the top rail ended 3 nm below each 0.24 um pin.
      - North pins are 0.144 um long (specification, section 6.3).
-     - Sign-off's ``drc``.
+     - Sign-off's ``drc``: no M5.S.2 marker (run top-route-m).
    * - C8
      - The trunk took 254.9 ps against a budget of 230 ps that kept no
        margin for the chip.
      - The budget is derived again from the 595 ps limit (specification,
        section 7.2) and held by ``clock_tree``.
-     - ``clock_tree``.
+     - ``clock_tree``: 300.1 ps in run top-route-m, over the budget since
+       the tiles' leaves were padded (C12), an open item.
    * - C9
      - The flow-only multicycle on ``scan_en`` had no proof.
      - The proof is written beside it in the SDC and in the specification,
