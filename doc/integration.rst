@@ -37,7 +37,7 @@ File                                    Content
                                         merged
 ``matsu_tfu.lef``                       Outline, pins and blockages of the routed
                                         macro
-``matsu_tfu_CORNER_early.lib``,        Early and late timing models at SS, TT
+``matsu_tfu_CORNER_early.lib``,         Early and late timing models at SS, TT
 ``matsu_tfu_CORNER_late.lib``           and FF (section 7)
 ``matsu_tfu.v``                         Netlist of the macro, with the sixteen
                                         instances of ``tfu_lane``
