@@ -307,6 +307,12 @@ balanced the tiles with the west strip's registers; the slices' trees,
 whose spread of 63 ps sets both that pad and the port register's offset,
 are the next work on the clock.
 
+With the pending list as it now stands, a run of the checks concerned
+(``--only lock,routing,electrical,slack,clocks``, own output folder) passed
+``electrical`` and ``slack`` and left ``routing`` and ``clocks`` OPEN on
+their rows (SIGNOFF PARTIAL). ``drc`` was not run again. The tile's
+``signoff run --release`` gave SIGNOFF PASS with 27 checks.
+
 ``make signoff`` was not run from a clean checkout at the final commit.
 The tile, rebuilt in this session from global placement with 8 threads,
 gave the same 9_route.odb, final DEF, GDS and netlist as run tile-route-b.
