@@ -234,6 +234,79 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -apply_ndr none
 
+# ============================================================================
+# Far sinks
+# ============================================================================
+# The tool's leaf buffers reach their sinks within 30 um, but its clustering
+# can leave a sink far from its leaf: in run top-route-m the leaf
+# clkbuf_leaf_12 of slice 3's input_clk drove last and level from 86 and
+# 77 um away, at 77.2 ps of slew at TT against the 60 ps limit. Sinks more
+# than 40 um from their buffer get a copy of it at their centre, driven
+# from the buffer's own input net, so that they stay at its level of the
+# tree and its other sinks keep their wire. The copy is then a far load of
+# the net above, whose buffer is copied in turn, up to the first buffer of
+# the tool's tree below a gate or a tap: the long wire ends on that net,
+# which has two or three loads, as the trunk's feeds do, rather than on a
+# leaf's net of 10 to 16 loads or on an ICGx1.
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc tree_buffer {inst} {
+    return [expr {[string match clkbuf_* [$inst getName]] || [string match clk_far_* [$inst getName]]}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+set far_limit 40.0
+set far_copies 0
+proc copy_far_sinks {} {
+    global block far_limit far_copies
+    set copied 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        set input  [[$inst findITerm A] getNet]
+        if {$output eq "NULL" || $input eq "NULL"} continue
+        set above [driver_of $input]
+        if {$above eq "NULL" || ![tree_buffer $above]} continue
+        lassign [centre [$inst getBBox]] x0 y0
+        set far {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [centre [$iterm getBBox]] x y
+            if {[microns [expr {abs($x - $x0) + abs($y - $y0)}]] > $far_limit} { lappend far $iterm }
+        }
+        if {![llength $far]} continue
+        set x 0.0
+        set y 0.0
+        foreach iterm $far {
+            lassign [centre [$iterm getBBox]] px py
+            set x [expr {$x + [microns $px] / [llength $far]}]
+            set y [expr {$y + [microns $py] / [llength $far]}]
+        }
+        set copy [clock_buffer clk_far_[incr far_copies] [[$inst getMaster] getName] $x $y $input]
+        move_sinks $far $copy
+        incr copied
+        puts [format "far sinks: %d of %s moved to a copy at (%.1f, %.1f) um" \
+            [llength $far] [$output getName] $x $y]
+    }
+    return $copied
+}
+
+for {set round 0} {[copy_far_sinks]} {incr round} {
+    if {$round == 8} {
+        error "far sinks: copies still made after 8 rounds"
+    }
+}
+puts "far sinks: $far_copies copies of the tool's buffers"
+
 join_fences
 detailed_placement
 estimate_parasitics -placement

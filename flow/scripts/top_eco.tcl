@@ -217,7 +217,9 @@ if {[llength $endpoints] || [dict size $slew_loads]} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
+    set edge_blockages [tile_edge_blockages]
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    remove_blockages $edge_blockages
     if {![design_is_routed]} {
         error "nets are left unrouted after the hold buffers"
     }

@@ -226,6 +226,39 @@ proc join_fences {} {
 }
 
 
+# M6 blockages 0.1 um either side of each tile's west and east edges, for
+# detailed routing; the caller removes them before the database is
+# written. The tiles take M1 to M6 as obstructions and M7 crosses them.
+# M7's track at x = 24.208 um lies 16 nm inside the tiles' west edge, and
+# a via from it down to M6 puts 43 nm of M6 inside the tile: the short of
+# op_probes[26] at tile 8 in run top-route-m, which the router put back in
+# route_fix after a reroute and after two blockages of the marker alone,
+# each time further along the same track. With the strips no M6 shape
+# comes within 0.1 um of a tile's side edge; M7 still runs along it.
+proc tile_edge_blockages {} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer M6]
+    set margin [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+    set made {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach x [list [$box xMin] [$box xMax]] {
+            lappend made [odb::dbObstruction_create $block $layer \
+                [expr {$x - $margin}] [$box yMin] [expr {$x + $margin}] [$box yMax]]
+        }
+    }
+    if {![llength $made]} {
+        error "tile_edge_blockages: no tiles found"
+    }
+    puts "tile_edge_blockages: [llength $made] M6 blockages at the tiles' side edges"
+    return $made
+}
+
+proc remove_blockages {blockages} {
+    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+}
+
 # The strips, the band and the channels, from the tiles' placement
 proc region_of {inst} {
     global column

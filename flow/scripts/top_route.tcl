@@ -68,10 +68,12 @@ if {$stage eq "grt"} {
 if {![grt::have_routes]} {
     error "8_grt.odb holds no global routes"
 }
+set edge_blockages [tile_edge_blockages]
 detailed_route \
     -output_drc $reports/route_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1
+remove_blockages $edge_blockages
 
 if {![design_is_routed]} {
     error "nets are left unrouted"

@@ -74,11 +74,12 @@ if {$markers} {
             [expr {round(($x0 - 0.1) * $dbu)}] [expr {round(($y0 - 1.0) * $dbu)}] \
             [expr {round(($x1 + 0.1) * $dbu)}] [expr {round(($y1 + 1.0) * $dbu)}]]
     }
+    lappend blockages {*}[tile_edge_blockages]
     detailed_route \
         -output_drc $reports/route_fix_drc.rpt \
         -drc_report_iter_step 5 \
         -verbose 1
-    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+    remove_blockages $blockages
     if {![design_is_routed]} {
         error "nets are left unrouted"
     }
