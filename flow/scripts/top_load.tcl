@@ -226,32 +226,51 @@ proc join_fences {} {
 }
 
 
-# M6 blockages 0.1 um either side of each tile's west and east edges, for
-# detailed routing; the caller removes them before the database is
-# written. The tiles take M1 to M6 as obstructions and M7 crosses them.
-# M7's track at x = 24.208 um lies 16 nm inside the tiles' west edge, and
-# a via from it down to M6 puts 43 nm of M6 inside the tile: the short of
-# op_probes[26] at tile 8 in run top-route-m, which the router put back in
-# route_fix after a reroute and after two blockages of the marker alone,
-# each time further along the same track. With the strips no M6 shape
-# comes within 0.1 um of a tile's side edge; M7 still runs along it.
+# M7 blockages over the two M7 tracks at each side edge of every tile, the
+# one just inside the edge and the one just outside, while the routers run;
+# the caller removes them before the database is written. The tiles take
+# M1 to M6 as obstructions and the top crosses them on M7. On the west
+# edge at x = 24.192 um, M7's track at 24.208 um lies 16 nm inside the
+# tile and the one at 24.144 um 48 nm outside, and a via from either down
+# to M6 puts M6 into the tile or within its spacing: the short of
+# op_probes[26] at tile 8 in run top-route-m, which route_fix put back
+# after a reroute and after two blockages of the marker alone. In run
+# top-route-p an M6 blockage 0.1 um either side of the edges did not help:
+# the router, holding the net on the track at 24.208 um, still had to drop
+# to M6 there, and broke the blockage as well (three markers). With the
+# tracks blocked from the global route on, no wire runs on them, so no via
+# from them down to M6 is needed.
 proc tile_edge_blockages {} {
     set block [ord::get_db_block]
-    set layer [[ord::get_db_tech] findLayer M6]
-    set margin [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+    set tech  [ord::get_db_tech]
+    set layer [$tech findLayer M7]
+    set grid  [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        error "tile_edge_blockages: M7 has no track grid"
+    }
+    set half [expr {[$layer getWidth] / 2}]
     set made {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        foreach x [list [$box xMin] [$box xMax]] {
+        foreach edge [list [$box xMin] [$box xMax]] {
+            # The tracks on either side of the edge
+            set below {}
+            set above {}
+            foreach track [$grid getGridX] {
+                if {$track <= $edge} { set below $track } elseif {$above eq ""} { set above $track }
+            }
+            if {$below eq "" || $above eq ""} {
+                error "tile_edge_blockages: no M7 track on both sides of x = $edge"
+            }
             lappend made [odb::dbObstruction_create $block $layer \
-                [expr {$x - $margin}] [$box yMin] [expr {$x + $margin}] [$box yMax]]
+                [expr {$below - $half}] [$box yMin] [expr {$above + $half}] [$box yMax]]
         }
     }
     if {![llength $made]} {
         error "tile_edge_blockages: no tiles found"
     }
-    puts "tile_edge_blockages: [llength $made] M6 blockages at the tiles' side edges"
+    puts "tile_edge_blockages: [llength $made] M7 blockages at the tiles' side edges"
     return $made
 }
 
