@@ -238,8 +238,11 @@ proc join_fences {} {
 # top-route-p an M6 blockage 0.1 um either side of the edges did not help:
 # the router, holding the net on the track at 24.208 um, still had to drop
 # to M6 there, and broke the blockage as well (three markers). With the
-# tracks blocked from the global route on, no wire runs on them, so no via
-# from them down to M6 is needed.
+# tracks blocked, no wire runs on them, so no via from them down to M6 is
+# needed. The blockages are set for detailed routing only: given to the
+# global router as well, they left 3 of overflow on M4 beside the column
+# (run top-grt-q), where the global route without them has none, and a
+# gcell of the edge keeps six other M7 tracks for the detailed router.
 proc tile_edge_blockages {} {
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]

@@ -24,11 +24,9 @@ set_global_routing_layer_adjustment M2-M7 0.10
 if {$stage eq "grt"} {
     set_wire_rc -clock -layer M5
     pin_access
-    set edge_blockages [tile_edge_blockages]
     utl::teeStringBegin
     global_route -use_cugr -allow_congestion -verbose -congestion_report_file $reports/grt_congestion.rpt
     set log [utl::teeStringEnd]
-    remove_blockages $edge_blockages
     if {![regexp {Total wire overflow:\s+(\d+)} $log -> overflow]} {
         error "no overflow figure in the router's log"
     }
