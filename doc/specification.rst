@@ -500,6 +500,17 @@ Tiles route on M1 to M6. The top routes on M1 to M7 and crosses the tiles
 only on M7, which runs vertically, so horizontal top-level signals stay in
 the strips and channels. M8 and M9 carry power alone.
 
+The tiles' LEF obstructs M1 to M6 over the whole outline. A top-level wire
+on a vertical track just beside a tile's side edge can leave that track
+only by a via, whose pad on the layer below reaches towards the tile. M7's
+tracks at 24.144 and 24.208 um, on either side of the tiles' west edge at
+24.192 um, and the two at the east edge, are therefore blocked while the
+detailed router runs (in the routing stages, the repair of the router's
+markers and the ECO), and the blockages are removed before each database
+is written. A via from the inner track put M6 43 nm into tile 8 in run
+top-route-m. The global router does not get them: given them, it left
+3 units of overflow on M4 beside the column.
+
 7. Clock tree
 =============
 
@@ -557,6 +568,14 @@ The first budget gave the trunk 230 ps, from a tile tree of 250 ps and a
 sum of 480 ps, and kept no margin for the chip. The routed trunk took
 254.9 ps in run top-route-f, five BUFx24 stages on 420 um of wire, which
 meets the budget above.
+
+A register that the tool's clustering leaves more than 40 um from its leaf
+buffer gets a copy of that buffer beside it, driven from the leaf's input,
+and so on up the tool's tree to the first buffer below a gate or a tap, so
+that its level in the tree stays the same and the long wire hangs on a net
+of two or three loads. In run top-route-m two input registers of slice 3
+stood 77 and 86 um from their leaf and had 77.2 ps of clock slew at TT
+against 60 ps.
 
 The gated branches of the input registers (section 5.2) are balanced by
 hand, because the tool's own balancing has left such branches up to 84 ps
