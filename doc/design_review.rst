@@ -274,3 +274,23 @@ fix is given, and the run or check that shows the result is named.
      - The tiles' leaves are padded to 20 ps after the west strip's mean on
        the estimate (specification, section 7.2).
      - Global route of the top; ``clock_tree``.
+   * - C13
+     - The tool's clustering left two input registers of slice 3 (``last``
+       and ``level``) 77 and 86 um from their leaf buffer, at 77.2 ps of
+       clock slew at TT against 60 ps (run top-route-m).
+     - Sinks more than 40 um from their buffer get a copy of it beside
+       them, up the tool's tree to the first buffer below a gate or a tap
+       (specification, section 7.2).
+     - Sign-off's ``clocks`` check passes (runs top-route-q and
+       top-route-r, 25.8 ps at most). The copies' routed wire came out
+       faster than the tree's estimate, so ``last`` stands 46.5 ps before
+       the mean arrival at SS (``clock_tree``, an open item).
+   * - C14
+     - The top's M7 track at 24.208 um lies 16 nm inside the tiles' west
+       edge, and its via to M6 put M6 43 nm into tile 8 (the short of
+       ``op_probes[26]``, runs top-route-m and n).
+     - M7's two tracks at each tile side edge are blocked while the
+       detailed router runs (specification, section 6.5).
+     - Sign-off's ``routing`` check: no M6 short in runs top-route-q and
+       top-route-r; run top-route-r fails on one M2 spacing marker at tile
+       13, an open item.

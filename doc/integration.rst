@@ -167,7 +167,7 @@ to 55
 The macro is placed in orientation R0 only, so that the footprint link
 faces west, the result link faces east and the supply straps keep the
 phase given below. Its M8 and M9 straps are listed below, as centres from
-the south-west corner in um (run top-route-m). Every strap is 1.6 um wide,
+the south-west corner in um (run top-route-r). Every strap is 1.6 um wide,
 and the two supplies alternate every 5.4 um.
 
 ===== ========== ======= ============================ ============================ =========================
@@ -217,165 +217,30 @@ The check is made on the chip's own clock arrival at the two pins.
 
 The chip balances the macro against the texture cache and the shader core
 on the clock arrival at the macro's registers. The earliest and latest
-arrivals at the flops, the tiles' flops included, are listed below in ps
-from the pin, as the clock tree paths of the early and the late Liberty
-views give them with 5% OCV (run top-route-m). The own check
-``liberty_views`` found them equal to flat timing.
+rising arrivals at the flops, the tiles' flops included, are listed below
+in ps from the pin, as the clock tree paths of the early and the late
+Liberty views give them with 5% OCV (run top-route-r). Every register of
+the macro takes the rising edge. The views also carry the falling edge's
+paths, which are longer at SS (``clk`` 588.9 ps and ``aclk`` 597.2 ps
+latest) and which no register uses. The notes of run top-route-m gave the
+falling figure of ``aclk`` (597.4 ps) as its latest arrival.
 
 ====== =========== =========== ============ ============
 Corner ``clk``     ``clk``     ``aclk``     ``aclk``
        earliest    latest      earliest     latest
 ====== =========== =========== ============ ============
-SS     420.8       580.8       472.0        597.4
-TT     328.4       447.6       353.9        434.1
-FF     273.3       372.6       284.9        344.0
+SS     423.1       559.0       472.2        553.7
+TT     332.2       431.0       354.0        413.2
+FF     275.0       358.1       284.9        331.6
 ====== =========== =========== ============ ============
 
 Inside the macro the insertion delay of either clock must be at most 595 ps
-from the pin to any flop at SS with OCV, and the skew within 100 ps. The
-own check ``clock_tree`` measured 565 ps of insertion for ``clk`` and
-564 ps for ``aclk`` at SS, with 63 ps of skew, on the same run. The late
-view's latest ``aclk`` path reads 597.4 ps, 2.4 ps over the limit, and the
-two measures were not reconciled (section 12).
-
-6. Port timing
-==============
-
-The port budgets are those of the Matsu-TFU interface, section 6. They are
-given against the mean clock arrival at the macro's registers, which the
-chip aligns with the registers of the texture cache and the shader core when
-it balances the clock. The budgets assume that every input is driven by a
-BUFx4_ASAP7_75t_L and that every output drives 10 fF. ``scan_in[55]`` and
-``scan_out[55]`` are timed against ``aclk`` and every other scan port
-against ``clk``.
-
-7. Timing views
-===============
-
-The macro has an early and a late Liberty view at each of SS, TT and FF
-(``matsu_tfu_CORNER_early.lib`` and ``matsu_tfu_CORNER_late.lib``). Both are
-written from flat timing of the routed macro, with every tile netlist linked
-in with its own parasitics, in ``func`` mode. The 5% OCV of the Matsu-TFU
-specification is already in their values. A chip timer reads the late view
-for max analysis and the early view for min analysis, and does not derate
-the macro again. The arcs of the two views are given below.
-
-============================== ======================================= =======================================
-Arc                            Late view                               Early view
-============================== ======================================= =======================================
-Setup at each input            Late data path, early clock path        Same value
-Hold at each input             Early data path, late clock path        Same value
-Clock-to-output at each output Late clock and data paths (latest)      Early clock and data paths (earliest)
-Clock tree paths of ``clk``    Earliest and latest arrival at the      Earliest and latest arrival at the
-and ``aclk``                   flops with the late derate              flops with the early derate
-============================== ======================================= =======================================
-
-Every arc counts from the clock at the macro's pin, includes the macro's own
-clock tree and holds no clock uncertainty, which the chip adds. The clock
-tree paths serve clock balancing only. The checks are single values and do
-not vary with the slew at the pins. Each clock-to-output table gives the
-timed value at the 10 fF of the port budgets and follows the slope of the
-port's driver at other loads. ``scan_en`` has no arcs, since ``func`` mode
-holds it low. ``scan_in[55]`` and ``scan_out[55]`` have their arcs on
-``aclk``.
-
-With one corner a session, OpenSTA reads the views as below, where
-``u_tfu`` stands for the macro's instance in the chip.
-
-.. code-block:: tcl
-
-   read_liberty -max matsu_tfu_ss_late.lib
-   read_liberty -min matsu_tfu_ss_early.lib
-   # chip libraries, netlist, link_design, and the chip's SDC with its 5% OCV
-   foreach type {-cell_delay -cell_check} {
-       set_timing_derate -early $type 1.0 [get_cells u_tfu]
-       set_timing_derate -late  $type 1.0 [get_cells u_tfu]
-   }
-
-The derate on the instance overrides the chip's global derates for the
-macro's arcs alone, so the clock-to-output arcs are not derated twice. The
-chip's own cells and nets keep their derates. With several corners in one
-session, each pair is read with ``-corner`` (for example ``read_liberty
--corner ss -max matsu_tfu_ss_late.lib``). A timer that reads only one of the
-two views is not supported, because it would see only the latest or only
-the earliest clock-to-output.
-
-The own check ``liberty_views`` reads the views in this way in a parent
-netlist and compares every arc with flat timing of the routed macro. Both
-sides have the same clocks, 5% derates, uncertainty and 10 fF loads. The
-tile's own Liberty views are internal to the macro's closure and are not
-part of the hand-off (Matsu-TFU specification, section 10.4).
-
-8. Resets
-=========
-
-``rst_n`` (core domain, on ``clk``) and ``aresetn`` (AXI domain, on
-``aclk``) are synchronous and active low, and each resets its own domain
-alone. The chip drives each as a synchronous input within its port budget.
-A reset of one domain leaves the other running, and no port accepts a
-transfer while the logic behind it is in reset.
-
-The behaviour at the ports is summarized below (Matsu-TFU interface,
-section 5). Cycles are ``clk`` cycles. *E* is the first cycle in which
-``rst_n`` is sampled low and *F* the first in which it is sampled high
-again. *A* and *B* are the same for ``aresetn``, which is sampled at the
-``aclk`` edges.
-
-=========== ============================================== ==================================
-Reset       While asserted                                 After release
-=========== ============================================== ==================================
-``rst_n``   A footprint in *E* is discarded. ``tex_ready`` ``tex_ready`` high from *F* + 3,
-            and ``res_valid`` are low from *E* + 1. Open   unless ``aresetn`` or the FIFO
-            quads and untaken result words are dropped.    credits hold it low
-            The sampler table and the AXI slave run on.
-``aresetn`` AXI transfers in *A* are discarded, and every  AXI ready outputs high from
-            AXI ready and valid output is low from         *B* + 1, ``tex_ready`` high from
-            *A* + 1. ``tex_ready`` is low from *A* + 2,    *B* + 2
-            and the sampler table is cleared at the end
-            of *A* + 2. Open quads keep their entries.
-=========== ============================================== ==================================
-
-At power-up the chip starts both clocks in their phase, holds ``scan_en``
-low and asserts both resets. One cycle of ``rst_n`` sampled low clears
-every control register of the core domain at the end of cycle *E* + 2,
-through the two register stages that carry it. After ``aresetn`` every sampler entry
-holds 0 (RGBA8, bilinear, no compare). The chip writes the entries it needs
-over AXI4-Lite from cycle *B* + 1 and sends the first footprint once
-``tex_ready`` is high.
-
-9. Scan
-=======
-
-The scan ports are ``scan_en``, ``scan_in[55:0]`` and ``scan_out[55:0]``
-(Matsu-TFU interface, section 2.1). Each chain starts on the ``scan_in``
-bit of its index and ends on the ``scan_out`` bit of the same index. The
-56 chains hold all 37,826 flops of the macro, as the own check
-``scan_shift`` measured them, and are listed below.
-
-============== =============================== ====== ======== ==========
-Chains         Flops of                        Length Clock    Output
-============== =============================== ====== ======== ==========
-3\ *i*,        Tile *i*, first and second      680    ``clk``  As shifted
-3\ *i* + 1     third of its width                              in
-3\ *i* + 2     Tile *i*, last third            679    ``clk``  Inverted
-48 to 54       Top                             731    ``clk``  Inverted
-55             Top, AXI slave and sampler      85     ``aclk`` Inverted
-               table
-============== =============================== ====== ======== ==========
-
-Every flop is an SDFHx1, whose output is inverted, so a chain of *n* flops
-returns its input inverted when *n* is odd. ``scan_in[55]`` and
-``scan_out[55]`` are referenced to ``aclk`` and the other scan ports to
-``clk``.
-
-The two modes are given below.
-
-====== ========= ======== ======== ==========================================
-Mode   scan_en   clk      aclk     Port budgets
-====== ========= ======== ======== ==========================================
-func   Low       889 ps   1,778 ps Matsu-TFU interface, section 6
-shift  High      4.0 ns   4.0 ns   1.0 ns in and out on every port
-====== ========= ======== ======== ==========================================
+from the pin to any flop at SS with OCV, and the skew within 100 ps.
+The own check ``clock_tree`` measured 571 ps of insertion for ``clk`` and
+564 ps for ``aclk`` at SS (the latest late arrival at a flop in flat
+timing), with 68 ps of skew, on the same run. The late view's latest
+rising ``aclk`` path reads 553.7 ps, 10 ps less; the two measures were not
+reconciled (section 12).
 
 In ``shift`` every clock gate is open, because ``scan_en`` is the test
 enable of every gate.
@@ -387,9 +252,10 @@ enable of every gate.
 ----------
 
 The power at the bench's workload (``func`` mode, 889 ps) is given below.
-The sign-off run measured it at TT only. Run top-route-m gave 183.7 mW in
-all; the split below is that of run top-route-f (183.5 mW), whose top
-differs in placement and clock tree only. Each tile counts with the 10.02 mW
+The sign-off run measured it at TT only. Run top-route-r gave 183.8 mW in
+all (the tiles 160.3 mW, the top's cells 23.6 mW, of which 6.1 mW in the
+top's clock tree); the split below is that of run top-route-f (183.5 mW),
+whose top differs in placement and clock tree only. Each tile counts with the 10.02 mW
 of its own run (tile-route-b), and the activity comes from a simulation
 without cell delays, so glitch power is left out.
 
@@ -419,11 +285,11 @@ The measured drops are listed below, at TT.
 =============================================== ======= ============ ============
 Figure                                          VDD     VSS          Run
 =============================================== ======= ============ ============
-Top, sign-off, worst node, each tile's current  1.74%   1.28%        top-route-m
+Top, sign-off, worst node, each tile's current  1.74%   1.28%        top-route-r
 entering at its pin shapes' centres
-Top, own check ``ir_spread``, worst node, at a  1.00%   1.22%        top-route-m
+Top, own check ``ir_spread``, worst node, at a  0.98%   1.16%        top-route-r
 vectorless activity of 0.1 for the top's cells
-Tile, sign-off, from its M6 pins                0.32%   0.33%        tile-route-b
+Tile, sign-off, from its M6 pins                0.32%   0.33%        tile-route-c
 =============================================== ======= ============ ============
 
 The top stays within its 2% share and the tile within its 1%, so the macro
@@ -443,18 +309,19 @@ its workload run, and the sign-off goal holds it to 16 cycles at most.
 12. Not checked and open
 ========================
 
-The last sign-off run of the macro is that of run top-route-m. The items
-below were open in it or were not checked at all.
+The last sign-off run of the macro is that of run top-route-r, from a
+clean build. The items below were open in it or were not checked at all.
 
-- One short on M6 between ``op_probes[26]`` and tile 8, 43 nm inside the
-  tile's outline (sign-off's ``routing`` check).
-- Two clock pins of slice 3 (``last`` and ``level``) have 77.2 ps of clock
-  slew at TT against 60 ps.
-- The clock trunk takes 300.1 ps to the tile pins at SS against its
-  285 ps budget, and one input register stands 33.0 ps before the mean
-  clock arrival against 30 ps (own check ``clock_tree``).
-- The late view's latest ``aclk`` clock tree path reads 597.4 ps at SS,
-  against 564 ps from the own check ``clock_tree``; the two were not
+- One M2 spacing marker 13 nm west of tile 13's edge, against 18 nm to the
+  tile's obstruction (sign-off's ``routing`` check); the kit's deck finds
+  nothing there in the merged GDS.
+- The clock trunk takes 314.6 ps to the tile pins at SS against its
+  285 ps budget, and the input register ``last`` of slice 3 stands
+  46.5 ps before the mean clock arrival against 30 ps (own check
+  ``clock_tree``); sign-off's port skew check passes it at 37.9 ps
+  against 44.5 ps.
+- The late view's latest rising ``aclk`` clock tree path reads 553.7 ps at
+  SS, against 564 ps from the own check ``clock_tree``; the two were not
   reconciled.
 - The tile views read up to 2.0 ps (setup) and 4.0 ps (outputs' hold)
   better than flat timing at SS (own check ``flat_timing``); they serve

@@ -286,6 +286,87 @@ Records of the runs that decided something are listed below the table.
      - 23,063
      - 3,754
 
+   * - top-grt-p
+     - f1123d3
+     - global route
+     - -41.5
+     - -3,490
+     - 1.6
+     - 0
+     - n/a
+     - 23,234
+     - 3,773
+   * - top-route-p
+     - f1123d3
+     - detailed route (stopped in route_fix)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 3 (router, M6 shorts)
+     - 23,234
+     - 3,773
+   * - top-grt-q
+     - 665c74b
+     - global route (M7 blockages given to it)
+     - -41.2
+     - -3,312
+     - 2.1
+     - 3
+     - n/a
+     - 23,234
+     - 3,773
+   * - top-route-q
+     - 01848bd, on the global route of top-grt-p
+     - GDS
+     - 0.4 (ECO)
+     - 0
+     - 4.6 (ECO)
+     - 0
+     - 1 (router, M2 spacing)
+     - 23,236
+     - 3,773
+   * - top-route-s
+     - 01848bd, M3 and M5 blockages not committed
+     - detailed route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2 (router, M6 shorts)
+     - 23,234
+     - 3,773
+   * - tile-route-c
+     - f1123d3 to fa7737c, clean build
+     - sign-off (SIGNOFF PASS)
+     - 21.7
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 19,982
+     - 2,734
+   * - top-route-r
+     - f1123d3 to fa7737c, clean build
+     - sign-off (SIGNOFF FAIL, routing)
+     - 0.4
+     - 0
+     - 4.6
+     - 0
+     - 1 (router, M2 spacing)
+     - 23,236
+     - 3,773
+   * - top-route-t
+     - fa7737c, route_fix's script on run r's ECO database
+     - route_fix (not a flow stage)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1 (router, M2 spacing)
+     - 23,236
+     - 3,773
+
 
 Records:
 
@@ -300,3 +381,6 @@ Records:
   f, its repair, the ECO and the sign-off run.
 - matsu_tfu-closure-2.rst: the top's second closure pass, global routes h to m,
   the route of run m, its ECO and the sign-off run.
+- matsu_tfu-closure-3.rst: the third closure pass, the far clock sinks,
+  the repairs at the tiles' edges (runs p to s) and the clean build of
+  runs tile-route-c and top-route-r.
