@@ -220,4 +220,6 @@ here against 16 there, so the offset does not come from the pads at the
 tile pins.
 
 ``signoff run --release`` on the clean build: ``tfu_lane`` SIGNOFF PASS,
-27 checks; ``matsu_tfu`` RELEASETOP.
+27 checks; ``matsu_tfu`` SIGNOFF FAIL, 30 checks pass (``record``, which
+the normal run leaves out, among them), ``routing`` fails on the same M2
+marker.
