@@ -502,13 +502,20 @@ the strips and channels. M8 and M9 carry power alone.
 
 The tiles' LEF obstructs M1 to M6 over the whole outline. A top-level wire
 on a vertical track just beside a tile's side edge can leave that track
-only by a via, whose pad on the layer below reaches towards the tile. M7's
-tracks at 24.144 and 24.208 um, on either side of the tiles' west edge at
-24.192 um, and the two at the east edge, are therefore blocked while the
-detailed router runs (in the routing stages, the repair of the router's
-markers and the ECO), and the blockages are removed before each database
-is written. A via from the inner track put M6 43 nm into tile 8 in run
-top-route-m. The global router does not get them: given them, it left
+only by a via, whose pad on the horizontal layer below or above reaches
+towards the tile. While the detailed router runs (in the routing stages,
+the repair of the router's markers and the ECO), every track of M3 and M7
+on which such a pad would come within that layer's spacing of a side edge
+is blocked, two tracks a layer at each edge: within 44 nm on M3 (the M4
+pad of VIA34, 20 nm, and 24 nm of spacing) and 59 nm on M7 (the M6 pad of
+VIA67, 27 nm, and 32 nm). The blockages are removed before each database
+is written. On the west edge (24.192 um) these are M3's tracks at 24.165
+and 24.201 um and M7's at 24.144 and 24.208 um. A via from M7's inner
+track put M6 43 nm into tile 8 (run top-route-m), and one from M3's outer
+track ended M2 13 nm from tile 13 (runs top-route-q and top-route-r).
+M5's tracks are left free: blocked as well, they took the vias of the
+tiles' M6 pins, and two nets shorted into tile 13 on M6 (run top-route-s).
+The global router does not get the blockages: given those of M7, it left
 3 units of overflow on M4 beside the column.
 
 7. Clock tree

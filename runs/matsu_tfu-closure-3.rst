@@ -223,3 +223,36 @@ tile pins.
 27 checks; ``matsu_tfu`` SIGNOFF FAIL, 30 checks pass (``record``, which
 the normal run leaves out, among them), ``routing`` fails on the same M2
 marker.
+
+6. After release 1.0: run top-route-u
+=====================================
+
+The M2 marker of run top-route-r is the M2 pad of a via on M3's track at
+24.165 um, 27 nm outside tile 13's west edge: VIA23's M2 pad reaches
+14 nm, and ends 13 nm from the tile's obstruction against 18 nm of
+spacing; VIA34's M4 pad, 20 nm, would end 7 nm from it. The tracks of M3
+are therefore blocked like those of M7, where a pad of a via on them would
+come within spacing of a tile's side edge, computed from the technology's
+vias (44 nm on M3, 59 nm on M7). M5 stays free, since its blocked tracks
+took the vias of the tiles' M6 pins in run top-route-s.
+
+Run top-route-u routed the global route of runs top-route-p to r (the
+same, byte for byte) in a separate work tree with these blockages, the
+tile of run tile-route-c, and 8 threads. The committed script differs from
+the one it ran in its comments only.
+
+=========== ======== ========================================================
+Stage       Time, s  Result
+=========== ======== ========================================================
+route       1,727    No marker
+route_fix   36       Nothing to repair
+eco         835      Setup -16.5 ps before, 117 swaps, two hold buffers,
+                     routed again without a marker; setup +0.4 ps and hold
+                     +4.6 ps after
+=========== ======== ========================================================
+
+A full ``signoff`` run of the top on this database (``-j 6``) had passed
+27 checks, ``routing`` and ``clocks`` among them, with ``drc`` still
+running, when this record was written.
+
+No clean ``make signoff`` has been run at this commit.

@@ -367,6 +367,16 @@ Records of the runs that decided something are listed below the table.
      - 23,236
      - 3,773
 
+   * - top-route-u
+     - after v1.0 (M3 and M7 edge tracks), on the global route of top-grt-p
+     - sign-off (drc running)
+     - 0.4
+     - 0
+     - 4.6
+     - 0
+     - 0
+     - 23,236
+     - 3,773
 
 Records:
 
@@ -382,5 +392,5 @@ Records:
 - matsu_tfu-closure-2.rst: the top's second closure pass, global routes h to m,
   the route of run m, its ECO and the sign-off run.
 - matsu_tfu-closure-3.rst: the third closure pass, the far clock sinks,
-  the repairs at the tiles' edges (runs p to s) and the clean build of
+  the repairs at the tiles' edges (runs p to u) and the clean build of
   runs tile-route-c and top-route-r.

@@ -226,54 +226,88 @@ proc join_fences {} {
 }
 
 
-# M7 blockages over the two M7 tracks at each side edge of every tile, the
-# one just inside the edge and the one just outside, while the routers run;
-# the caller removes them before the database is written. The tiles take
-# M1 to M6 as obstructions and the top crosses them on M7. On the west
-# edge at x = 24.192 um, M7's track at 24.208 um lies 16 nm inside the
-# tile and the one at 24.144 um 48 nm outside, and a via from either down
-# to M6 puts M6 into the tile or within its spacing: the short of
-# op_probes[26] at tile 8 in run top-route-m, which route_fix put back
-# after a reroute and after two blockages of the marker alone. In run
-# top-route-p an M6 blockage 0.1 um either side of the edges did not help:
-# the router, holding the net on the track at 24.208 um, still had to drop
-# to M6 there, and broke the blockage as well (three markers). With the
-# tracks blocked, no wire runs on them, so no via from them down to M6 is
-# needed. The blockages are set for detailed routing only: given to the
-# global router as well, they left 3 of overflow on M4 beside the column
-# (run top-grt-q), where the global route without them has none, and a
-# gcell of the edge keeps six other M7 tracks for the detailed router.
+# Blockages over the tracks of the vertical layers M3 and M7 that lie too
+# near a tile's side edge for a via, while the detailed router runs; the
+# caller removes them before the database is written. The tiles take M1 to
+# M6 as obstructions and the top crosses them on M7. A wire on a vertical
+# track beside the edge leaves it by a via, whose pad on the horizontal
+# layer below or above reaches towards the tile: on the west edge
+# (x = 24.192 um), M7's track at 24.208 um lies 16 nm inside the tile and
+# its via to M6 puts M6 43 nm into it (the short of op_probes[26] at tile
+# 8, runs top-route-m, n and p), and M3's track at 24.165 um lies 27 nm
+# outside, where its via to M2 ends 13 nm from the tile's M2, against
+# 18 nm of spacing (op_valid[14] and net4554 at tile 13, runs top-route-q
+# and r). A track is blocked where a pad of a via on it, on a layer that
+# the tiles obstruct, would come within that layer's spacing of the edge:
+# within 44 nm on M3 (the M4 pad of VIA34, 20 nm, and 24 nm) and 59 nm on
+# M7 (the M6 pad of VIA67, 27 nm, and 32 nm), two tracks a layer at each
+# edge.
+#
+# M5 is left free. Its tracks beside the edge carry the vias of the tiles'
+# M6 pins: blocked as well, they left two nets shorted into tile 13 on M6
+# (run top-route-s). An M6 blockage 0.1 um either side of the edges did
+# not help either: the router, holding a net on M7's track at 24.208 um,
+# still dropped to M6 there (run top-route-p). Given to the global router,
+# the M7 blockages left 3 of overflow on M4 beside the column (run
+# top-grt-q), where the global route without them has none; a gcell at the
+# edge keeps six other tracks a layer for the detailed router.
+proc via_reach {tech layer} {
+    set level [$layer getRoutingLevel]
+    set reach 0
+    foreach via [$tech getVias] {
+        foreach box [$via getBoxes] {
+            set pad [$box getTechLayer]
+            if {[$pad getType] ne "ROUTING"} continue
+            set other [$pad getRoutingLevel]
+            # The tiles obstruct M1 to M6 only
+            if {abs($other - $level) != 1 || $other > 6} continue
+            # Only vias that also have a pad on this layer
+            set joins 0
+            foreach mine [$via getBoxes] {
+                if {[$mine getTechLayer] eq $layer} { set joins 1 }
+            }
+            if {!$joins} continue
+            set half [expr {max(-[$box xMin], [$box xMax])}]
+            set reach [expr {max($reach, $half + [$pad getSpacing])}]
+        }
+    }
+    return $reach
+}
+
 proc tile_edge_blockages {} {
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
-    set layer [$tech findLayer M7]
-    set grid  [$block findTrackGrid $layer]
-    if {$grid eq "NULL"} {
-        error "tile_edge_blockages: M7 has no track grid"
-    }
-    set half [expr {[$layer getWidth] / 2}]
     set made {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        foreach edge [list [$box xMin] [$box xMax]] {
-            # The tracks on either side of the edge
-            set below {}
-            set above {}
-            foreach track [$grid getGridX] {
-                if {$track <= $edge} { set below $track } elseif {$above eq ""} { set above $track }
-            }
-            if {$below eq "" || $above eq ""} {
-                error "tile_edge_blockages: no M7 track on both sides of x = $edge"
-            }
-            lappend made [odb::dbObstruction_create $block $layer \
-                [expr {$below - $half}] [$box yMin] [expr {$above + $half}] [$box yMax]]
+    foreach name {M3 M7} {
+        set layer [$tech findLayer $name]
+        set grid  [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+            error "tile_edge_blockages: $name has no track grid"
         }
+        set reach [via_reach $tech $layer]
+        if {$reach <= 0} {
+            error "tile_edge_blockages: no via pads found beside $name"
+        }
+        set half   [expr {[$layer getWidth] / 2}]
+        set tracks [$grid getGridX]
+        set count 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            foreach edge [list [$box xMin] [$box xMax]] {
+                set near [lmap track $tracks { expr {abs($track - $edge) < $reach ? $track : [continue]} }]
+                if {![llength $near]} continue
+                lappend made [odb::dbObstruction_create $block $layer \
+                    [expr {[tcl::mathfunc::min {*}$near] - $half}] [$box yMin] \
+                    [expr {[tcl::mathfunc::max {*}$near] + $half}] [$box yMax]]
+                incr count [llength $near]
+            }
+        }
+        puts "tile_edge_blockages: $name, tracks within [expr {$reach / 1000.0}] um of a tile's side edge, $count blocked"
     }
     if {![llength $made]} {
         error "tile_edge_blockages: no tiles found"
     }
-    puts "tile_edge_blockages: [llength $made] M7 blockages at the tiles' side edges"
     return $made
 }
 
