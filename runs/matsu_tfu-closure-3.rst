@@ -251,8 +251,14 @@ eco         835      Setup -16.5 ps before, 117 swaps, two hold buffers,
                      +4.6 ps after
 =========== ======== ========================================================
 
-A full ``signoff`` run of the top on this database (``-j 6``) had passed
-27 checks, ``routing`` and ``clocks`` among them, with ``drc`` still
-running, when this record was written.
+A full ``signoff`` run of the top on this database (``-j 6``) ended
+SIGNOFF FAIL with 29 checks passing, ``routing``, ``clocks``, ``slack``,
+``drc`` and ``lvs`` among them. It failed ``levels`` (``tfu_lane: no run
+of its own has judged this GDS``) and ``record`` (``power_mw: 23.568``):
+the work tree held no sign-off folder of the tile, so the tile's own run
+was not found and its 10.02 mW a copy was not counted. With the clean
+build's tile sign-off folder linked into the work tree, ``signoff run
+--only levels,power,record`` passed all three (``power_mw=183.84``,
+SIGNOFF PARTIAL). No single run of this database has given SIGNOFF PASS.
 
 No clean ``make signoff`` has been run at this commit.

@@ -369,7 +369,7 @@ Records of the runs that decided something are listed below the table.
 
    * - top-route-u
      - after v1.0 (M3 and M7 edge tracks), on the global route of top-grt-p
-     - sign-off (drc running)
+     - sign-off (FAIL on levels and record, no tile sign-off folder; both pass with it)
      - 0.4
      - 0
      - 4.6
