@@ -39,17 +39,22 @@ signoff-lock:
 
 # Both levels from their sources to GDS and timing views, the hand-off
 # views in build/views, then a full sign-off run of each, recorded in
-# runs/signoff.csv, and the own checks.
+# runs/signoff.csv, and the own checks. The tile's sign-off runs beside the
+# top's build, on SIGNOFF_TILE_THREADS, with its output in
+# build/signoff_tile.log; the top's sign-off starts once both are done.
 # Every step runs even when an earlier sign-off is open, and the target
 # fails if any of them failed. It takes several hours and is not part of CI.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_TILE_THREADS ?= 4
 
 signoff:
 	$(MAKE) --no-print-directory tile-gds tile-abstract TILE_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory top-gds top-abstract THREADS=$(SIGNOFF_THREADS) TOP_ROUTE_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory views
-	@status=0; \
-	signoff run signoff/tfu_lane.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	@status=0; mkdir -p build; \
+	( signoff run signoff/tfu_lane.toml -j $(SIGNOFF_TILE_THREADS) --record > build/signoff_tile.log 2>&1 ) & tile=$$!; \
+	$(MAKE) --no-print-directory top-gds top-abstract THREADS=$(SIGNOFF_THREADS) TOP_ROUTE_THREADS=$(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	wait $$tile || status=1; \
+	cat build/signoff_tile.log; \
 	signoff run signoff/matsu_tfu.toml -j $(SIGNOFF_THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_THREADS=$(SIGNOFF_THREADS) || status=1; \
 	exit $$status
