@@ -281,16 +281,28 @@ fix is given, and the run or check that shows the result is named.
      - Sinks more than 40 um from their buffer get a copy of it beside
        them, up the tool's tree to the first buffer below a gate or a tap
        (specification, section 7.2).
-     - Sign-off's ``clocks`` check passes (runs top-route-q and
-       top-route-r, 25.8 ps at most). The copies' routed wire came out
-       faster than the tree's estimate, so ``last`` stands 46.5 ps before
-       the mean arrival at SS (``clock_tree``, an open item).
+     - Sign-off's ``clocks`` check passes (runs top-route-q, top-route-r
+       and top-route-w, 25.8 ps at most). ``last`` stands 46.5 ps before
+       the mean arrival at SS (``clock_tree``, an open item, see C15).
    * - C14
      - The top's M7 track at 24.208 um lies 16 nm inside the tiles' west
        edge, and its via to M6 put M6 43 nm into tile 8 (the short of
        ``op_probes[26]``, runs top-route-m and n).
      - M7's two tracks at each tile side edge are blocked while the
        detailed router runs (specification, section 6.5).
-     - Sign-off's ``routing`` check: no M6 short in runs top-route-q and
-       top-route-r; run top-route-r fails on one M2 spacing marker at tile
-       13, an open item.
+     - Sign-off's ``routing`` check: no M6 short in runs top-route-q,
+       top-route-r and top-route-w. Run top-route-r failed on one M2
+       spacing marker at tile 13; with the M3 tracks beside the edges
+       blocked as well, run top-route-w has no violation.
+   * - C15
+     - The tree stage padded every branch and the tiles up to the latest
+       branch on its estimate, slice 3's gated input registers (324
+       registers, 527.7 ps against the tiles' goal of 495.6 ps). Routed,
+       that group came 30 ps before the mean arrival, and the trunk took
+       314.6 ps against 285 ps (runs top-route-r and top-route-w).
+     - Tried: the target from the tiles alone (commit d3a75d7, runs
+       top-route-v and top-route-x): trunk 267.8 ps and port registers
+       within 27.9 ps, but its routed database kept M6 shorts into tiles 10
+       and 13, so the change was reverted (7cd03fd). The design is
+       unchanged.
+     - ``clock_tree``, an open item (``signoff/pending``).

@@ -167,7 +167,7 @@ to 55
 The macro is placed in orientation R0 only, so that the footprint link
 faces west, the result link faces east and the supply straps keep the
 phase given below. Its M8 and M9 straps are listed below, as centres from
-the south-west corner in um (run top-route-r). Every strap is 1.6 um wide,
+the south-west corner in um (runs top-route-r and top-route-w). Every strap is 1.6 um wide,
 and the two supplies alternate every 5.4 um.
 
 ===== ========== ======= ============================ ============================ =========================
@@ -219,7 +219,7 @@ The chip balances the macro against the texture cache and the shader core
 on the clock arrival at the macro's registers. The earliest and latest
 rising arrivals at the flops, the tiles' flops included, are listed below
 in ps from the pin, as the clock tree paths of the early and the late
-Liberty views give them with 5% OCV (run top-route-r). Every register of
+Liberty views give them with 5% OCV (run top-route-w). Every register of
 the macro takes the rising edge. The views also carry the falling edge's
 paths, which are longer at SS (``clk`` 588.9 ps and ``aclk`` 597.2 ps
 latest) and which no register uses. The notes of run top-route-m gave the
@@ -229,9 +229,9 @@ falling figure of ``aclk`` (597.4 ps) as its latest arrival.
 Corner ``clk``     ``clk``     ``aclk``     ``aclk``
        earliest    latest      earliest     latest
 ====== =========== =========== ============ ============
-SS     423.1       559.0       472.2        553.7
-TT     332.2       431.0       354.0        413.2
-FF     275.0       358.1       284.9        331.6
+SS     423.1       558.6       472.2        553.7
+TT     332.2       430.7       354.0        413.2
+FF     275.0       357.7       284.9        331.6
 ====== =========== =========== ============ ============
 
 Inside the macro the insertion delay of either clock must be at most 595 ps
@@ -252,9 +252,10 @@ enable of every gate.
 ----------
 
 The power at the bench's workload (``func`` mode, 889 ps) is given below.
-The sign-off run measured it at TT only. Run top-route-r gave 183.8 mW in
-all (the tiles 160.3 mW, the top's cells 23.6 mW, of which 6.1 mW in the
-top's clock tree); the split below is that of run top-route-f (183.5 mW),
+The sign-off run measured it at TT only. Run top-route-w gave 183.8 mW in
+all, of which 23.6 mW in the top's cells (the sum over the top's
+instances in its power check's instance table), as run top-route-r did;
+the split below is that of run top-route-f (183.5 mW),
 whose top differs in placement and clock tree only. Each tile counts with the 10.02 mW
 of its own run (tile-route-b), and the activity comes from a simulation
 without cell delays, so glitch power is left out.
@@ -285,11 +286,11 @@ The measured drops are listed below, at TT.
 =============================================== ======= ============ ============
 Figure                                          VDD     VSS          Run
 =============================================== ======= ============ ============
-Top, sign-off, worst node, each tile's current  1.74%   1.28%        top-route-r
+Top, sign-off, worst node, each tile's current  1.74%   1.28%        top-route-w
 entering at its pin shapes' centres
-Top, own check ``ir_spread``, worst node, at a  0.98%   1.16%        top-route-r
+Top, own check ``ir_spread``, worst node, at a  0.98%   1.16%        top-route-w
 vectorless activity of 0.1 for the top's cells
-Tile, sign-off, from its M6 pins                0.32%   0.33%        tile-route-c
+Tile, sign-off, from its M6 pins                0.32%   0.33%        tile-route-d
 =============================================== ======= ============ ============
 
 The top stays within its 2% share and the tile within its 1%, so the macro
@@ -309,17 +310,17 @@ its workload run, and the sign-off goal holds it to 16 cycles at most.
 12. Not checked and open
 ========================
 
-The last sign-off run of the macro is that of run top-route-r, from a
-clean build. The items below were open in it or were not checked at all.
+The last sign-off run of the macro is that of run top-route-w, from a
+clean build, which gave SIGNOFF PASS at both levels. The items below were
+open in it or were not checked at all.
 
-- One M2 spacing marker 13 nm west of tile 13's edge, against 18 nm to the
-  tile's obstruction (sign-off's ``routing`` check); the kit's deck finds
-  nothing there in the merged GDS.
 - The clock trunk takes 314.6 ps to the tile pins at SS against its
   285 ps budget, and the input register ``last`` of slice 3 stands
   46.5 ps before the mean clock arrival against 30 ps (own check
-  ``clock_tree``); sign-off's port skew check passes it at 37.9 ps
-  against 44.5 ps.
+  ``clock_tree``); sign-off's port skew check passes it at 37.8 ps
+  against 44.5 ps. A balance target taken from the tiles alone met both
+  (trunk 267.8 ps, port registers within 27.9 ps) but its routed top kept
+  two M6 shorts into the tiles, and was not taken.
 - The late view's latest rising ``aclk`` clock tree path reads 553.7 ps at
   SS, against 564 ps from the own check ``clock_tree``; the two were not
   reconciled.

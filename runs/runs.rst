@@ -377,6 +377,56 @@ Records of the runs that decided something are listed below the table.
      - 0
      - 23,236
      - 3,773
+   * - tile-route-d
+     - fe2d291, clean build
+     - sign-off (SIGNOFF PASS)
+     - 21.7
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 19,982
+     - 2,734
+   * - top-route-w
+     - fe2d291, clean build
+     - sign-off (SIGNOFF PASS)
+     - 0.4
+     - 0
+     - 4.6
+     - 0
+     - 0
+     - 23,236
+     - 3,773
+   * - top-route-v
+     - d3a75d7 (balance target, reverted in 7cd03fd), 4 threads, on the placement of top-route-r
+     - GDS, no sign-off run
+     - 3.3
+     - 0
+     - 4.3
+     - 0
+     - 1 (router, M6 short at tile 10)
+     - 22,656
+     - 3,715
+   * - top-route-x
+     - d3a75d7, fresh checkout, tile and top placement copied from tile-route-d and top-route-w
+     - detailed route (stopped in route_fix)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 3 (router, M6 shorts at tiles 10 and 13, one V6 spacing)
+     - 22,653
+     - 3,715
+   * - top-grt-y
+     - d3a75d7 with the strip's fences 0.972 um short of the tile column (not committed), 8 threads
+     - global route (stopped, overflow)
+     - -47.9
+     - -2,087
+     - 3.0
+     - 2
+     - n/a
+     - 22,276
+     - 3,674
 
 Records:
 
@@ -394,3 +444,7 @@ Records:
 - matsu_tfu-closure-3.rst: the third closure pass, the far clock sinks,
   the repairs at the tiles' edges (runs p to u) and the clean build of
   runs tile-route-c and top-route-r.
+- matsu_tfu-closure-4.rst: the fourth closure pass, the clean builds of
+  runs tile-route-d and top-route-w, the clock tree's balance target (run
+  top-route-v), run top-route-x, stopped after detailed routing, and the
+  fence experiment of run top-grt-y.
