@@ -306,3 +306,16 @@ fix is given, and the run or check that shows the result is named.
        and 13, so the change was reverted (7cd03fd). The design is
        unchanged.
      - ``clock_tree``, an open item (``signoff/pending``).
+   * - C16
+     - The tile views read the inputs' setup and the outputs' hold up to
+       4.0 ps better than flat at SS (``flat_timing``, runs top-route-m,
+       r and w). ``write_timing_model`` gives each input pin its most
+       capacitance only: 7.46 fF on the clock pin at SS against 6.32 fF
+       at the least, so the top's early clock reached the tiles 3.1 ps
+       late on the views.
+     - The view writer gives each input pin its load range from the
+       tile's own net (branch ``views-pin-capacitance``, commit 1eb81f0,
+       not merged).
+     - ``flat_timing`` on run top-route-w's sign-off data with those
+       views: PASS, 0.2 ps of optimism at SS, TT and FF. A clean
+       ``make signoff`` with them is still to run.

@@ -325,8 +325,13 @@ open in it or were not checked at all.
   SS, against 564 ps from the own check ``clock_tree``; the two were not
   reconciled.
 - The tile views read up to 2.0 ps (setup) and 4.0 ps (outputs' hold)
-  better than flat timing at SS (own check ``flat_timing``); they serve
-  only the macro's closure.
+  better than flat timing at SS (own check ``flat_timing``), because they
+  give the tile's clock pin its most capacitance alone; they serve only
+  the macro's closure. The macro's own views carry the same single value
+  on every input pin (``clk`` 2.9206 fF and ``aclk`` 3.1053 fF in the SS
+  late view of run top-route-w), so a chip's early clock into the macro
+  reads slightly late on them; by how much depends on the chip's driver
+  and was not measured.
 - The LEF carries no antenna figures for its pins, so the chip's antenna
   check cannot count the macro's side of a net.
 - No DRC was run on the macro abutted to the texture cache, the shader core

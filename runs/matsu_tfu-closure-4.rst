@@ -175,8 +175,8 @@ kit's via resistances written into the database by hand gave the same
 file again. The views' parasitics are therefore not the cause. The
 offset scales with the corner (2.0, 0.6 and -0.3 ps on input setup at SS,
 TT and FF, with the 2 ps guard band in), which points at a delay in the
-clock or data path that the views model differently from flat; it is not
-root-caused.
+clock or data path that the views model differently from flat; section 6
+finds it.
 
 4. make signoff at d3a75d7 (run top-route-x)
 =============================================
@@ -243,4 +243,54 @@ but global routing left 2 of overflow on M5 (bottleneck at gcell
 (247, 365)) and a missing route to ``g_lane[8].u_lane/rst_n``, so the
 stage stopped before detailed routing, as the flow requires. Nothing of
 it was committed to the flow.
+
+6. Flat timing against the tile views: the clock pin's load
+===========================================================
+
+The offset that section 3 left open was traced on one pin, with a
+session of flat timing and one on the views, both on the sign-off
+netlists and SS parasitics of runs tile-route-d and top-route-w and the
+own checks' port delays at the ideal edge. The path into
+``g_lane[7].u_lane/res_ready`` reads setup slack 622.51 ps flat and
+624.43 ps on the views. Its capture clock differs at the pad that drives
+the tile's clock pin:
+
+::
+
+    flat,  early clock:   6.44   43.75   31.03 1164.08 ^ clk_pad_646765/Y (BUFx2_ASAP7_75t_L)
+    views, early clock:   7.51   49.47   34.16 1167.20 ^ clk_pad_646765/Y (BUFx2_ASAP7_75t_L)
+    flat,  late clock:    7.51   50.34   37.07  315.52 ^ clk_pad_646765/Y (BUFx2_ASAP7_75t_L)
+
+(load in fF, slew, delay and arrival in ps). The tile's own net on its
+clock port, timed alone (``report_net clk``), has 3.376 to 4.516 fF of pin
+capacitance, from the ranges of its two BUFx12f inputs (1.688 to
+2.258 fF each), and 2.949 fF of wire: 6.325 fF at the least and 7.465 fF
+at the most. ``write_timing_model`` writes the most alone
+(``capacitance : 7.4647``), so the top's early clock reaches every tile
+3.1 ps later on the views than flat, which makes the inputs' setup and the
+outputs' hold read better on the views, by more at the slower corners.
+
+Views with the clock pin's range added by hand (``rise_capacitance_range
+(6.32487, 7.46469)`` at SS, 6.74 to 7.82 fF at TT, 7.31 to 8.38 fF at FF)
+gave, with the same sign-off data, ``OWN PASS flat_timing`` with 0.2 ps of
+optimism at each corner. The view writer on branch
+``views-pin-capacitance`` (commit 1eb81f0) now gives every input pin its
+range from the tile's own net, 259 pins with a net; the views it wrote
+from run tile-route-d's database equal that run's views but for those
+lines, and the own check passed with them as well:
+
+::
+
+    OWN PASS flat_timing SS func setup 0.4 hold 21.3, ... SS view arcs 157.0 optimism 0.2 ...
+      TT ... optimism 0.2 ..., FF func setup 152.1 hold 4.6, ... optimism 0.2 ... (optimism at most 1)
+
+    SS     res_data           512      -0.3      -0.4       0.1       0.1
+    SS     res_ready           16      -1.8      -1.8      -5.7      -5.9
+    SS     op_weight         1088      -1.8      -2.1      -5.3      -5.6
+
+The inputs now read 1.8 ps below flat on setup and 5.5 ps on hold, the
+guard bands of 2 ps and 5 ps less the rest. The change is not in the run
+of record: new tile views change the inputs of every top stage, so it
+needs a clean ``make signoff`` of its own, whose top tree and repair will
+see the earlier tile clock.
 
