@@ -60,6 +60,10 @@ Setup +0.4 ps at SS (``frac_u[5]`` to ``operand[65]`` of slice 1), hold
 +4.6 ps at FF, power 183.8 mW at TT, die 95,407 um2 and cell area
 3,772.6 um2, as in run top-route-r.
 
+``signoff run --release`` on the same build, each level into a folder of
+its own, gave ``SIGNOFF PASS tfu_lane: 27 passed`` and ``SIGNOFF PASS
+matsu_tfu: 31 passed`` (``record`` 23 of 23 items among them).
+
 The own checks ran on sign-off's netlists and parasitics of both levels:
 
 ::
