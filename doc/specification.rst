@@ -563,8 +563,13 @@ Skew between any two flops         Under 100 ps
 Registers on port paths            Within 30 ps of the mean arrival
 ================================== =====================================
 
-The branches of the slices and the control are padded to the tiles'
-estimated register arrival, or to the latest branch if that is later. The
+The branches of the slices and the control are padded to 20 ps short of
+the tiles' estimated register arrival; a branch that is later on the
+estimate is left as it is. Until run top-route-r the latest branch set the
+target where it was later: there it was slice 3's gated input registers,
+32 ps above the tiles' goal on the estimate and about 25 ps before the
+mean arrival once routed, and padding every other branch and the tiles up
+to it took the trunk to 314.6 ps. The
 trunk, routed on M7, then reads about 24 ps faster than the estimate with
 the wire of M5, while the slices' trees keep their estimate and spread their
 registers over about 60 ps. The tiles' leaves are therefore padded last, to

@@ -315,8 +315,8 @@ estimate_parasitics -placement
 # Balance
 # ============================================================================
 # Every branch is padded to the tiles' mean register arrival at SS: the
-# leaf's arrival at the tile pin plus the tile's own tree. Where the top's
-# latest branch is later still, that branch sets the target instead. Pads go
+# leaf's arrival at the tile pin plus the tile's own tree. A branch that is
+# later still is left as it is (see the target below). Pads go
 # in from the tap down: ahead of all loads of a net by its latest load, then
 # ahead of each load alone. Clock gates count as loads, so a gated branch is
 # padded ahead of its gate.
@@ -336,8 +336,8 @@ set aclk_lag 20.0
 # of M5: from the tree to global route, the tiles' registers came 24 ps
 # earlier in run top-grt-i, while the branch trees below the taps, routed on
 # M2 to M5, kept their estimate or grew. The top's branches are padded to
-# 20 ps short of the tiles' estimated arrival, or to the latest branch if
-# that is later still, as it was in runs top-grt-i and top-grt-j. The
+# 20 ps short of the tiles' estimated arrival (runs top-grt-i and top-grt-j
+# took the latest branch where it was later still; see the target below). The
 # slices' trees then spread their registers over about 60 ps above that
 # target, so the tiles' registers stood 40 to 55 ps before the registers'
 # mean arrival at global route, from which the port delays count. The tiles
@@ -465,7 +465,14 @@ foreach net $balanced {
     }
 }
 puts [format "balance: latest branch %.1f ps at %s" $latest $latest_pin]
-set target [expr {max([mean $tile_arrivals] - $trunk_gain, $latest)}]
+# The latest branch no longer raises the target. In run top-route-r it was
+# slice 3's gated input registers (324 registers below u_input_gate), at
+# 527.7 ps on the estimate against the tiles' 495.6 ps goal; every other
+# branch and the tiles were padded up to it, and once routed those input
+# registers stood about 25 ps before the mean arrival (last 46.5 ps), with
+# the trunk at 314.6 ps against its 285 ps budget. A branch later than the
+# target is left as it is.
+set target [expr {[mean $tile_arrivals] - $trunk_gain}]
 puts [format "balance: tile registers at %.1f ps (tile tree %.1f ps), latest branch %.1f ps, target %.1f ps" \
     [mean $tile_arrivals] [tile_latency ss] $latest $target]
 

@@ -21,15 +21,18 @@ set markers 0
 set names {}
 set edge_markers {}
 set on_tile 0
+set marker_nets {}
 foreach line [split $report "\n"] {
     if {[string match "violation type:*" $line]} {
         incr markers
         set on_tile 0
+        set marker_nets {}
     }
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
         foreach source [split [string trim $sources] " "] {
             if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
                 lappend names $name
+                lappend marker_nets $name
             }
             if {[regexp {^inst:(.+)$} $source -> inst_name]} {
                 set inst [$block findInst [string map {\\ {}} $inst_name]]
@@ -40,7 +43,7 @@ foreach line [split $report "\n"] {
     }
     if {$on_tile && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line \
             -> x0 y0 x1 y1 layer]} {
-        lappend edge_markers [list $layer $x0 $y0 $x1 $y1]
+        lappend edge_markers [list $layer $x0 $y0 $x1 $y1 $marker_nets]
         set on_tile 0
     }
 }
@@ -48,12 +51,16 @@ set names [lsort -unique $names]
 puts "route_fix: $markers markers, [llength $names] nets to route again, [llength $edge_markers] at a tile's edge"
 
 if {$markers} {
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    proc find_net {name} {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} { set net [$::block findNet [string map {\\ {}} $name]] }
         if {$net eq "NULL"} {
             error "net $name of the router's report is not in the database"
         }
+        return $net
+    }
+    foreach name $names {
+        set net [find_net $name]
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
@@ -85,33 +92,73 @@ if {$markers} {
         return ""
     }
 
+    # That blockage alone moved the short of g_sample[2].u_slice/_0319_ at
+    # tile 10 from y = 141.5 to 143.1 um in run top-route-v, where it
+    # stayed: the net's three pins lie within 0.7 um of the west strip's
+    # east edge and 14 um apart north to south, and the router ran its
+    # vertical stretch on M7 over the tile, 0.14 to 0.30 um inside the
+    # tile's edge, and came back to the pins on M6 through the tile's M6
+    # obstruction. For a marker on M5 or above at a tile, M7 is therefore
+    # also blocked over the tile from its side edge to 1 um inside it, along
+    # the marker's nets' pins and 2 um beyond them north and south, so that
+    # the net's vertical stretch stays in the strip. The tiles' pins are on
+    # M6 and below, so no pin loses its access.
+    set m7 [[ord::get_db_tech] findLayer M7]
+    proc nearest_side_edge {x0 x1 y0 y1} {
+        set edge ""
+        foreach tile $::tiles {
+            set box [$tile getBBox]
+            if {$y1 * $::dbu < [$box yMin] || $y0 * $::dbu > [$box yMax]} continue
+            foreach x [list [$box xMin] [$box xMax]] {
+                set gap [expr {min(abs($x0 * $::dbu - $x), abs($x1 * $::dbu - $x))}]
+                if {$edge eq "" || $gap < [lindex $edge 1]} {
+                    set edge [list $x $gap [expr {$x == [$box xMin] ? -1 : 1}] $box]
+                }
+            }
+        }
+        return $edge
+    }
+
     set blockages {}
     foreach marker $edge_markers {
-        lassign $marker layer x0 y0 x1 y1
+        lassign $marker layer x0 y0 x1 y1 marker_nets
         set tech_layer [[ord::get_db_tech] findLayer $layer]
         if {[$tech_layer getRoutingLevel] >= 5} {
             lappend blockages [odb::dbObstruction_create $block $tech_layer \
                 [expr {round(($x0 - 0.1) * $dbu)}] [expr {round(($y0 - 1.0) * $dbu)}] \
                 [expr {round(($x1 + 0.1) * $dbu)}] [expr {round(($y1 + 1.0) * $dbu)}]]
+            set edge [nearest_side_edge $x0 $x1 $y0 $y1]
+            if {$edge eq ""} {
+                error "route_fix: no tile beside the $layer marker at ($x0, $y0)"
+            }
+            lassign $edge x gap side box
+            set south [expr {round($y0 * $dbu)}]
+            set north [expr {round($y1 * $dbu)}]
+            foreach name $marker_nets {
+                foreach iterm [[find_net $name] getITerms] {
+                    lassign [$iterm getAvgXY] found px py
+                    if {!$found} continue
+                    set south [expr {min($south, $py)}]
+                    set north [expr {max($north, $py)}]
+                }
+            }
+            set south [expr {max([$box yMin], $south - round(2.0 * $dbu))}]
+            set north [expr {min([$box yMax], $north + round(2.0 * $dbu))}]
+            set inner [expr {$x - $side * round(1.0 * $dbu)}]
+            lappend blockages [odb::dbObstruction_create $block $m7 \
+                [expr {min($x, $inner)}] $south [expr {max($x, $inner)}] $north]
+            puts [format "route_fix: M7 blocked over the tile from x = %.3f to %.3f um, y = %.3f to %.3f um" \
+                [expr {min($x, $inner) / double($dbu)}] [expr {max($x, $inner) / double($dbu)}] \
+                [expr {$south / double($dbu)}] [expr {$north / double($dbu)}]]
             continue
         }
         # The nearest side edge of the tile beside the marker
-        set edge ""
-        foreach tile $tiles {
-            set box [$tile getBBox]
-            if {$y0 * $dbu < [$box yMin] || $y1 * $dbu > [$box yMax]} continue
-            foreach x [list [$box xMin] [$box xMax]] {
-                set gap [expr {min(abs($x0 * $dbu - $x), abs($x1 * $dbu - $x))}]
-                if {$edge eq "" || $gap < [lindex $edge 1]} {
-                    set edge [list $x $gap [expr {$x == [$box xMin] ? -1 : 1}]]
-                }
-            }
-        }
+        set edge [nearest_side_edge $x0 $x1 $y0 $y1]
         if {$edge eq "" || [lindex $edge 1] > round(0.1 * $dbu)} {
             puts "route_fix: no tile side edge beside the $layer marker at ($x0, $y0), no blockage"
             continue
         }
-        lassign $edge x gap side
+        lassign $edge x gap side box
         set far [expr {$x + $side * round(0.1 * $dbu)}]
         set box [odb::Rect]
         $box init [expr {min($x, $far)}] [expr {round(($y0 - 1.0) * $dbu)}] \
