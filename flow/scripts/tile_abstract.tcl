@@ -26,37 +26,11 @@ read_spef $::tile_build/final.spef
 set view $::tile_build/tfu_lane_$corner.lib
 write_timing_model -library_name tfu_lane_$corner -cell_name tfu_lane $view
 
-# Each input's load at its least and its most, as the tile's own net gives
-# it with the pin capacitance ranges of the cells that it drives.
-# write_timing_model writes the most alone. On the clock pin that is
-# 7.46 fF at SS against 6.32 fF at the least, so the top's early clock to
-# the tile came 3.1 ps later on the views than flat (the leaf's pad, run
-# top-route-w), and the views read the inputs' setup and the outputs' hold
-# up to 4.0 ps better than flat at SS. The view gives both.
-set pin_caps {}
-foreach port [get_ports *] {
-    if {[get_property $port direction] ne "input"} continue
-    set net [get_nets -quiet [get_full_name $port]]
-    if {$net eq ""} continue
-    set scene [sta::cmd_scene]
-    dict set pin_caps [get_full_name $port] [list \
-        [sta::format_capacitance [$net capacitance $scene min] 5] \
-        [sta::format_capacitance [$net capacitance $scene max] 5]]
-}
+# Each input's load at its least and its most (pin_capacitance.tcl)
+source [file dirname [info script]]/pin_capacitance.tcl
+set pin_caps [input_capacitance_ranges]
 if {![dict exists $pin_caps clk]} {
     error "no net on the clock port"
-}
-
-# Capacitance attributes of an input pin, after its capacitance
-proc capacitance_range {name} {
-    if {![dict exists $::pin_caps $name]} { return "" }
-    lassign [dict get $::pin_caps $name] least most
-    set text ""
-    foreach rf {rise fall} {
-        append text "      ${rf}_capacitance : $most;\n"
-        append text "      ${rf}_capacitance_range ($least, $most);\n"
-    }
-    return $text
 }
 
 # ----------------------------------------------------------------------------
@@ -234,7 +208,7 @@ foreach name $inputs {
     if {![regexp {^(pin\("[^"]+"\) \{\s+direction : input;\s+capacitance : \S+;\n)} $block -> head]} {
         error "unexpected pin group of $name in $view"
     }
-    append head [capacitance_range $name]
+    append head [capacitance_range $pin_caps $name]
 
     # The margins measured without derates must equal those written
     set written {}
@@ -328,7 +302,7 @@ if {$start < 0 || ![regexp -start $start -indices {capacitance : \S+;\n} $lib wh
     error "no clock pin capacitance in $view"
 }
 set after [expr {[lindex $where 1] + 1}]
-set lib "[string range $lib 0 $after-1][capacitance_range clk][string range $lib $after end]"
+set lib "[string range $lib 0 $after-1][capacitance_range $pin_caps clk][string range $lib $after end]"
 
 set stream [open $view w]
 puts -nonewline $stream $lib

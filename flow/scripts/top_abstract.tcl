@@ -100,6 +100,16 @@ strictly read_spef $::env(TOP_SPEF)
 set frame matsu_tfu_${corner}_frame.lib
 write_timing_model -library_name matsu_tfu_$corner -cell_name matsu_tfu $frame
 
+# Each input's load at its least and its most, written after the frame's
+# capacitance, which is the most (pin_capacitance.tcl)
+source [file dirname [info script]]/pin_capacitance.tcl
+set pin_caps [input_capacitance_ranges]
+foreach clock {clk aclk} {
+    if {![dict exists $pin_caps $clock]} {
+        error "no net on the clock port $clock"
+    }
+}
+
 # ============================================================================
 # Port slack with the derates
 # ============================================================================
@@ -217,6 +227,17 @@ foreach view {early late} {
         } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
             set related ""
             set type ""
+        } elseif {[regexp {^\s*bus\s*\(} $line]} {
+            # A bus group's own capacitance is no pin's
+            set pin ""
+        } elseif {[regexp {^(\s*)capacitance\s*:\s*(\S+);} $line -> indent written] && [dict exists $pin_caps $pin]} {
+            # The frame's capacitance must be the most of the range
+            set most [lindex [dict get $pin_caps $pin] 1]
+            if {abs($written - $most) > 1e-3} {
+                error "$frame: pin $pin has capacitance $written, its net $most at the most"
+            }
+            append line \n [string trimright [capacitance_range $pin_caps $pin $indent] \n]
+            dict incr counts capacitance_range
         } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
             set related ""
             set type ""
@@ -267,7 +288,7 @@ foreach view {early late} {
     }
 
     # Each kind of arc must have been found and rewritten
-    foreach type {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path} {
+    foreach type {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path capacitance_range} {
         if {![dict exists $counts $type]} {
             error "$frame: no $type values replaced"
         }
