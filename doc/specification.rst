@@ -563,9 +563,11 @@ Skew between any two flops         Under 100 ps
 Registers on port paths            Within 30 ps of the mean arrival
 ================================== =====================================
 
-The branches of the slices and the control are padded to 20 ps short of
+The branches of the slices and the control are padded to 12 ps short of
 the tiles' estimated register arrival; a branch that is later on the
-estimate is left as it is. Until run top-route-r the latest branch set the
+estimate is left as it is. At 20 ps short (run top-route-v) the trunk
+kept 17 ps of its budget and the farthest port register 2 ps of its
+window; 8 ps more splits the two margins. Until run top-route-r the latest branch set the
 target where it was later: there it was slice 3's gated input registers,
 32 ps above the tiles' goal on the estimate and about 25 ps before the
 mean arrival once routed, and padding every other branch and the tiles up
