@@ -179,13 +179,27 @@ if {[llength $endpoints] || [dict size $slew_loads]} {
     unset_dont_use $hold_cells
     set touched {}
     set count 0
+    # The res_ready spine to the tiles and the scan-enable spines are kept
+    # as built (top_place.tcl), so their nets are dont_touch, which the
+    # buffer's insertion refuses (RSZ-3017 at g_lane[8].u_lane/res_ready,
+    # run top-route-aa). Such a net is freed for the insertion alone, and
+    # both of its parts are held again.
+    proc buffer_loads {cell net loads x y} {
+        set held [$net isDoNotTouch]
+        if {$held} { $net setDoNotTouch 0 }
+        insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [lmap iterm $loads { $iterm getName }] \
+            -location [list $x $y] -buffer_name hold_eco_[incr ::count] -net_name hold_eco_net
+        set after [[lindex $loads 0] getNet]
+        if {$held} {
+            $net setDoNotTouch 1
+            $after setDoNotTouch 1
+            puts "eco: $cell before [llength $loads] loads of the held net [$net getName]"
+        }
+        lappend ::touched $net $after
+    }
     foreach iterm $endpoints {
-        set net [$iterm getNet]
         set box [$iterm getBBox]
-        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net [$net getName] -load_pins [list [$iterm getName]] \
-            -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-            -buffer_name hold_eco_[incr count] -net_name hold_eco_net
-        lappend touched $net [$iterm getNet]
+        buffer_loads HB1xp67_ASAP7_75t_L [$iterm getNet] [list $iterm] [microns [$box xMin]] [microns [$box yMin]]
     }
     set_dont_use $hold_cells
     dict for {name loads} $slew_loads {
@@ -196,10 +210,7 @@ if {[llength $endpoints] || [dict size $slew_loads]} {
             set x [expr {$x + [microns [$box xMin]] / [llength $loads]}]
             set y [expr {$y + [microns [$box yMin]] / [llength $loads]}]
         }
-        set net [$block findNet $name]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $name -load_pins [lmap iterm $loads { $iterm getName }] \
-            -location [list $x $y] -buffer_name hold_eco_[incr count] -net_name hold_eco_net
-        lappend touched $net [[lindex $loads 0] getNet]
+        buffer_loads BUFx4_ASAP7_75t_L [$block findNet $name] $loads $x $y
     }
 
     # Only the new buffers move: every routed cell is locked meanwhile
