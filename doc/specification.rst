@@ -518,6 +518,16 @@ tiles' M6 pins, and two nets shorted into tile 13 on M6 (run top-route-s).
 The global router does not get the blockages: given those of M7, it left
 3 units of overflow on M4 beside the column.
 
+The repair of the router's markers routes the nets at each marker again.
+For a marker on M5 or above at a tile it also blocks M7 over the tile,
+from the side edge to 1 um inside it, along the nets' pins and 2 um
+beyond them north and south, for that repair alone. A net whose pins lie
+close to the strip's edge otherwise runs its vertical stretch on M7 over
+the tile and comes back to its pins on M6 through the tile's obstruction:
+``g_sample[2].u_slice/_0319_`` at tile 10, whose three pins lie within
+0.7 um of the edge and 14 um apart (run top-route-v). The tiles' pins are
+on M6 and below, so none loses its access.
+
 7. Clock tree
 =============
 
@@ -563,11 +573,12 @@ Skew between any two flops         Under 100 ps
 Registers on port paths            Within 30 ps of the mean arrival
 ================================== =====================================
 
-The branches of the slices and the control are padded to 12 ps short of
+The branches of the slices and the control are padded to 20 ps short of
 the tiles' estimated register arrival; a branch that is later on the
-estimate is left as it is. At 20 ps short (run top-route-v) the trunk
-kept 17 ps of its budget and the farthest port register 2 ps of its
-window; 8 ps more splits the two margins. Until run top-route-r the latest branch set the
+estimate is left as it is. A target 8 ps higher (run top-route-ab) took
+the trunk to 296.4 ps and put slice 3's input registers 38.8 ps before
+the mean arrival, since the tiles, padded to the strip's mean arrival and
+20 ps, took 15 pads and their registers set the mean. Until run top-route-r the latest branch set the
 target where it was later: there it was slice 3's gated input registers,
 32 ps above the tiles' goal on the estimate and about 25 ps before the
 mean arrival once routed, and padding every other branch and the tiles up
@@ -899,7 +910,13 @@ the hierarchy checks the boundary.
 The tile's Liberty views (SS, TT and FF) are written from its SDC without
 ``set_driving_cell``, one corner a session. A driving cell would be counted
 into every arc (about 25 ps on this kit), and with several corners loaded
-every view would get the slow clock-to-output.
+every view would get the slow clock-to-output. Each input pin, the clock
+among them, carries its load range (``rise_capacitance_range`` and
+``fall_capacitance_range``) from its net at the least and the most, since
+``write_timing_model`` writes the most alone: on the tile's clock pin
+7.46 fF at SS against 6.32 fF at the least, with which the top's early
+clock reached the tiles 3.1 ps late on the views (run top-route-w). The
+macro's views carry the same ranges (``clk`` 2.33 to 2.92 fF at SS).
 
 The tile's views are internal to the top's closure. They serve the top's
 placement, tree, repair and timing on views, and are judged only against

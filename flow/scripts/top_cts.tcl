@@ -473,14 +473,12 @@ puts [format "balance: latest branch %.1f ps at %s" $latest $latest_pin]
 # the trunk at 314.6 ps against its 285 ps budget. A branch later than the
 # target is left as it is.
 #
-# With the target 20 ps short of the tiles (run top-route-v), that group
-# stood 27.9 ps after the mean arrival against the 30 ps window, and the
-# trunk took 267.8 ps against its 285 ps budget. The target goes 8 ps
-# higher, half of the difference of the two margins: the padded branches
-# and the tiles come that much later, the trunk takes it, and the mean
-# arrival moves towards the unpadded input group.
-set target_split 8.0
-set target [expr {[mean $tile_arrivals] - $trunk_gain + $target_split}]
+# A target 8 ps higher (run top-route-ab) raised the trunk from 267.8 ps
+# (run top-route-v) to 296.4 ps, and slice 3's valid register came 38.8 ps
+# before the mean arrival: the tiles are padded to the strip's mean
+# arrival and 20 ps, so they took 15 pads, and their 32,624 registers set
+# the mean. The target stays 20 ps short of the tiles.
+set target [expr {[mean $tile_arrivals] - $trunk_gain}]
 puts [format "balance: tile registers at %.1f ps (tile tree %.1f ps), latest branch %.1f ps, target %.1f ps" \
     [mean $tile_arrivals] [tile_latency ss] $latest $target]
 
