@@ -282,8 +282,9 @@ fix is given, and the run or check that shows the result is named.
        them, up the tool's tree to the first buffer below a gate or a tap
        (specification, section 7.2).
      - Sign-off's ``clocks`` check passes (runs top-route-q, top-route-r
-       and top-route-w, 25.8 ps at most). ``last`` stands 46.5 ps before
-       the mean arrival at SS (``clock_tree``, an open item, see C15).
+       and top-route-w, 25.8 ps at most). In run top-route-w ``last``
+       stood 46.5 ps before the mean arrival at SS (see C15); in run
+       top-route-ad ``clock_tree`` passes.
    * - C14
      - The top's M7 track at 24.208 um lies 16 nm inside the tiles' west
        edge, and its via to M6 put M6 43 nm into tile 8 (the short of
@@ -300,12 +301,14 @@ fix is given, and the run or check that shows the result is named.
        registers, 527.7 ps against the tiles' goal of 495.6 ps). Routed,
        that group came 30 ps before the mean arrival, and the trunk took
        314.6 ps against 285 ps (runs top-route-r and top-route-w).
-     - Tried: the target from the tiles alone (commit d3a75d7, runs
-       top-route-v and top-route-x): trunk 267.8 ps and port registers
-       within 27.9 ps, but its routed database kept M6 shorts into tiles 10
-       and 13, so the change was reverted (7cd03fd). The design is
-       unchanged.
-     - ``clock_tree``, an open item (``signoff/pending``).
+     - The target is 20 ps short of the tiles' estimated arrival, and a
+       later branch is left as it is (commit 61088c7, specification,
+       section 7.2). Its first try (runs top-route-v and x) kept M6 shorts
+       into tiles 10 and 13, which the repair of C17 now clears; a target
+       8 ps higher (run top-route-ab) took the trunk to 296.4 ps, since
+       the tiles were then padded too.
+     - ``clock_tree`` in the clean build of record (run top-route-ad):
+       PASS, trunk 267.5 ps, port registers within 27.3 ps.
    * - C16
      - The tile views read the inputs' setup and the outputs' hold up to
        4.0 ps better than flat at SS (``flat_timing``, runs top-route-m,
@@ -313,9 +316,40 @@ fix is given, and the run or check that shows the result is named.
        capacitance only: 7.46 fF on the clock pin at SS against 6.32 fF
        at the least, so the top's early clock reached the tiles 3.1 ps
        late on the views.
-     - The view writer gives each input pin its load range from the
-       tile's own net (branch ``views-pin-capacitance``, commit 1eb81f0,
-       not merged).
-     - ``flat_timing`` on run top-route-w's sign-off data with those
-       views: PASS, 0.2 ps of optimism at SS, TT and FF. A clean
-       ``make signoff`` with them is still to run.
+     - The view writers give each input pin its load range from the
+       block's own net, in the tile's views (commit cf63278) and in the
+       macro's (ad4288b); specification, section 10.4.
+     - ``flat_timing`` in the clean build of record (run top-route-ad):
+       PASS, optimism 0.3, 0.3 and 0.4 ps at SS, TT and FF (4.0, 2.6 and
+       1.8 ps in run top-route-w).
+   * - C17
+     - A net whose pins lie within 0.7 um of the west strip's edge ran its
+       vertical stretch on M7 over tile 10 and came back to its pins on M6
+       through the tile's obstruction (``g_sample[2].u_slice/_0319_``, run
+       top-route-v). The repair's blockage of the marker alone moved the
+       short 1.6 um north.
+     - The repair of the router's markers also blocks M7 over the tile
+       from its side edge to 1 um inside it, along the nets' pins
+       (commit 44fa35a, specification, section 6.5).
+     - ``route_fix`` on run top-route-v's routed database: 0 markers left.
+       Not met in a clean build since: runs top-route-aa to ad had no
+       router marker on M5 or above.
+   * - C18
+     - The ECO's hold buffer before a tile's ``res_ready`` pin stopped the
+       run (RSZ-3017, run top-route-aa): the ``res_ready`` spine is held
+       dont_touch, so no repair could buffer it, and the ranged tile views
+       had brought its hold to -2.9 ps.
+     - The ECO frees a held net for the insertion alone and holds both
+       parts again (commit 66433ee).
+     - Runs top-route-ab and top-route-ac: two buffers on the spine, hold
+       +4.5 ps, SIGNOFF PASS.
+   * - C19
+     - Sign-off times the top on the tile views, where the tiles' registers
+       are none, so its port delays count from a strip register; flat
+       timing counts them from the register nearest the mean of all
+       registers, the tiles' among them. With the tiles padded (run
+       top-route-ab) the two differed, and flat setup from ``res_ready``
+       into tile 15 read -2.85 ps where sign-off read +0.99 ps.
+     - No change to the convention; the tiles stand near the strip's mean
+       arrival with the target of C15.
+     - ``flat_timing`` and ``clock_tree`` in run top-route-ad.

@@ -219,28 +219,169 @@ The chip balances the macro against the texture cache and the shader core
 on the clock arrival at the macro's registers. The earliest and latest
 rising arrivals at the flops, the tiles' flops included, are listed below
 in ps from the pin, as the clock tree paths of the early and the late
-Liberty views give them with 5% OCV (run top-route-w). Every register of
+Liberty views give them with 5% OCV (run top-route-ad). Every register of
 the macro takes the rising edge. The views also carry the falling edge's
-paths, which are longer at SS (``clk`` 588.9 ps and ``aclk`` 597.2 ps
-latest) and which no register uses. The notes of run top-route-m gave the
-falling figure of ``aclk`` (597.4 ps) as its latest arrival.
+paths, which no register uses.
 
 ====== =========== =========== ============ ============
 Corner ``clk``     ``clk``     ``aclk``     ``aclk``
        earliest    latest      earliest     latest
 ====== =========== =========== ============ ============
-SS     423.1       558.6       472.2        553.7
-TT     332.2       430.7       354.0        413.2
-FF     275.0       357.7       284.9        331.6
+SS     398.5       512.2       441.9        527.6
+TT     309.1       399.1       332.6        394.4
+FF     256.1       333.9       269.0        317.1
 ====== =========== =========== ============ ============
 
 Inside the macro the insertion delay of either clock must be at most 595 ps
 from the pin to any flop at SS with OCV, and the skew within 100 ps.
-The own check ``clock_tree`` measured 571 ps of insertion for ``clk`` and
-564 ps for ``aclk`` at SS (the latest late arrival at a flop in flat
-timing), with 68 ps of skew, on the same run. The late view's latest
-rising ``aclk`` path reads 553.7 ps, 10 ps less; the two measures were not
-reconciled (section 12).
+The own check ``clock_tree`` measured 522.2 ps of insertion for ``clk``
+and 537.9 ps for ``aclk`` at SS (the latest late arrival at a flop in
+flat timing), with 48.7 ps of skew, on the same run. The views' latest
+paths read 10.0 and 10.3 ps less. The check reads the SDC with its
+driving cell on the clock ports (``BUFx4_ASAP7_75t_L``), which the views
+leave out so that the chip's own driver counts; that is the likely cause
+of the difference, which was not measured on its own.
+
+6. Port timing
+==============
+
+The port budgets are those of the Matsu-TFU interface, section 6. They are
+given against the mean clock arrival at the macro's registers, which the
+chip aligns with the registers of the texture cache and the shader core when
+it balances the clock. The budgets assume that every input is driven by a
+BUFx4_ASAP7_75t_L and that every output drives 10 fF. ``scan_in[55]`` and
+``scan_out[55]`` are timed against ``aclk`` and every other scan port
+against ``clk``.
+
+7. Timing views
+===============
+
+The macro has an early and a late Liberty view at each of SS, TT and FF
+(``matsu_tfu_CORNER_early.lib`` and ``matsu_tfu_CORNER_late.lib``). Both are
+written from flat timing of the routed macro, with every tile netlist linked
+in with its own parasitics, in ``func`` mode. The 5% OCV of the Matsu-TFU
+specification is already in their values. Each input pin, the clocks
+among them, carries its load range (``rise_capacitance_range`` and
+``fall_capacitance_range``) besides its most capacitance. A chip timer reads the late view
+for max analysis and the early view for min analysis, and does not derate
+the macro again. The arcs of the two views are given below.
+
+============================== ======================================= =======================================
+Arc                            Late view                               Early view
+============================== ======================================= =======================================
+Setup at each input            Late data path, early clock path        Same value
+Hold at each input             Early data path, late clock path        Same value
+Clock-to-output at each output Late clock and data paths (latest)      Early clock and data paths (earliest)
+Clock tree paths of ``clk``    Earliest and latest arrival at the      Earliest and latest arrival at the
+and ``aclk``                   flops with the late derate              flops with the early derate
+============================== ======================================= =======================================
+
+Every arc counts from the clock at the macro's pin, includes the macro's own
+clock tree and holds no clock uncertainty, which the chip adds. The clock
+tree paths serve clock balancing only. The checks are single values and do
+not vary with the slew at the pins. Each clock-to-output table gives the
+timed value at the 10 fF of the port budgets and follows the slope of the
+port's driver at other loads. ``scan_en`` has no arcs, since ``func`` mode
+holds it low. ``scan_in[55]`` and ``scan_out[55]`` have their arcs on
+``aclk``.
+
+With one corner a session, OpenSTA reads the views as below, where
+``u_tfu`` stands for the macro's instance in the chip.
+
+.. code-block:: tcl
+
+   read_liberty -max matsu_tfu_ss_late.lib
+   read_liberty -min matsu_tfu_ss_early.lib
+   # chip libraries, netlist, link_design, and the chip's SDC with its 5% OCV
+   foreach type {-cell_delay -cell_check} {
+       set_timing_derate -early $type 1.0 [get_cells u_tfu]
+       set_timing_derate -late  $type 1.0 [get_cells u_tfu]
+   }
+
+The derate on the instance overrides the chip's global derates for the
+macro's arcs alone, so the clock-to-output arcs are not derated twice. The
+chip's own cells and nets keep their derates. With several corners in one
+session, each pair is read with ``-corner`` (for example ``read_liberty
+-corner ss -max matsu_tfu_ss_late.lib``). A timer that reads only one of the
+two views is not supported, because it would see only the latest or only
+the earliest clock-to-output.
+
+The own check ``liberty_views`` reads the views in this way in a parent
+netlist and compares every arc with flat timing of the routed macro. Both
+sides have the same clocks, 5% derates, uncertainty and 10 fF loads. The
+tile's own Liberty views are internal to the macro's closure and are not
+part of the hand-off (Matsu-TFU specification, section 10.4).
+
+8. Resets
+=========
+
+``rst_n`` (core domain, on ``clk``) and ``aresetn`` (AXI domain, on
+``aclk``) are synchronous and active low, and each resets its own domain
+alone. The chip drives each as a synchronous input within its port budget.
+A reset of one domain leaves the other running, and no port accepts a
+transfer while the logic behind it is in reset.
+
+The behaviour at the ports is summarized below (Matsu-TFU interface,
+section 5). Cycles are ``clk`` cycles. *E* is the first cycle in which
+``rst_n`` is sampled low and *F* the first in which it is sampled high
+again. *A* and *B* are the same for ``aresetn``, which is sampled at the
+``aclk`` edges.
+
+=========== ============================================== ==================================
+Reset       While asserted                                 After release
+=========== ============================================== ==================================
+``rst_n``   A footprint in *E* is discarded. ``tex_ready`` ``tex_ready`` high from *F* + 3,
+            and ``res_valid`` are low from *E* + 1. Open   unless ``aresetn`` or the FIFO
+            quads and untaken result words are dropped.    credits hold it low
+            The sampler table and the AXI slave run on.
+``aresetn`` AXI transfers in *A* are discarded, and every  AXI ready outputs high from
+            AXI ready and valid output is low from         *B* + 1, ``tex_ready`` high from
+            *A* + 1. ``tex_ready`` is low from *A* + 2,    *B* + 2
+            and the sampler table is cleared at the end
+            of *A* + 2. Open quads keep their entries.
+=========== ============================================== ==================================
+
+At power-up the chip starts both clocks in their phase, holds ``scan_en``
+low and asserts both resets. One cycle of ``rst_n`` sampled low clears
+every control register of the core domain at the end of cycle *E* + 2,
+through the two register stages that carry it. After ``aresetn`` every sampler entry
+holds 0 (RGBA8, bilinear, no compare). The chip writes the entries it needs
+over AXI4-Lite from cycle *B* + 1 and sends the first footprint once
+``tex_ready`` is high.
+
+9. Scan
+=======
+
+The scan ports are ``scan_en``, ``scan_in[55:0]`` and ``scan_out[55:0]``
+(Matsu-TFU interface, section 2.1). Each chain starts on the ``scan_in``
+bit of its index and ends on the ``scan_out`` bit of the same index. The
+56 chains hold all 37,826 flops of the macro, as the own check
+``scan_shift`` measured them, and are listed below.
+
+============== =============================== ====== ======== ==========
+Chains         Flops of                        Length Clock    Output
+============== =============================== ====== ======== ==========
+3\ *i*,        Tile *i*, first and second      680    ``clk``  As shifted
+3\ *i* + 1     third of its width                              in
+3\ *i* + 2     Tile *i*, last third            679    ``clk``  Inverted
+48 to 54       Top                             731    ``clk``  Inverted
+55             Top, AXI slave and sampler      85     ``aclk`` Inverted
+               table
+============== =============================== ====== ======== ==========
+
+Every flop is an SDFHx1, whose output is inverted, so a chain of *n* flops
+returns its input inverted when *n* is odd. ``scan_in[55]`` and
+``scan_out[55]`` are referenced to ``aclk`` and the other scan ports to
+``clk``.
+
+The two modes are given below.
+
+====== ========= ======== ======== ==========================================
+Mode   scan_en   clk      aclk     Port budgets
+====== ========= ======== ======== ==========================================
+func   Low       889 ps   1,778 ps Matsu-TFU interface, section 6
+shift  High      4.0 ns   4.0 ns   1.0 ns in and out on every port
+====== ========= ======== ======== ==========================================
 
 In ``shift`` every clock gate is open, because ``scan_en`` is the test
 enable of every gate.
@@ -252,9 +393,8 @@ enable of every gate.
 ----------
 
 The power at the bench's workload (``func`` mode, 889 ps) is given below.
-The sign-off run measured it at TT only. Run top-route-w gave 183.8 mW in
-all, of which 23.6 mW in the top's cells (the sum over the top's
-instances in its power check's instance table), as run top-route-r did;
+The sign-off run measured it at TT only. Run top-route-ad gave 183.6 mW
+in all (183.8 mW in run top-route-w, whose top's cells took 23.6 mW);
 the split below is that of run top-route-f (183.5 mW),
 whose top differs in placement and clock tree only. Each tile counts with the 10.02 mW
 of its own run (tile-route-b), and the activity comes from a simulation
@@ -286,9 +426,9 @@ The measured drops are listed below, at TT.
 =============================================== ======= ============ ============
 Figure                                          VDD     VSS          Run
 =============================================== ======= ============ ============
-Top, sign-off, worst node, each tile's current  1.74%   1.28%        top-route-w
+Top, sign-off, worst node, each tile's current  1.74%   1.28%        top-route-ad
 entering at its pin shapes' centres
-Top, own check ``ir_spread``, worst node, at a  0.98%   1.16%        top-route-w
+Top, own check ``ir_spread``, worst node, at a  1.24%   1.12%        top-route-ad
 vectorless activity of 0.1 for the top's cells
 Tile, sign-off, from its M6 pins                0.32%   0.33%        tile-route-d
 =============================================== ======= ============ ============
@@ -310,28 +450,23 @@ its workload run, and the sign-off goal holds it to 16 cycles at most.
 12. Not checked and open
 ========================
 
-The last sign-off run of the macro is that of run top-route-w, from a
-clean build, which gave SIGNOFF PASS at both levels. The items below were
-open in it or were not checked at all.
+The last sign-off run of the macro is that of run top-route-ad, from a
+clean build, which gave SIGNOFF PASS at both levels with every own check
+passing. The items below were open in it or were not checked at all.
 
-- The clock trunk takes 314.6 ps to the tile pins at SS against its
-  285 ps budget, and the input register ``last`` of slice 3 stands
-  46.5 ps before the mean clock arrival against 30 ps (own check
-  ``clock_tree``); sign-off's port skew check passes it at 37.8 ps
-  against 44.5 ps. A balance target taken from the tiles alone met both
-  (trunk 267.8 ps, port registers within 27.9 ps) but its routed top kept
-  two M6 shorts into the tiles, and was not taken.
-- The late view's latest rising ``aclk`` clock tree path reads 553.7 ps at
-  SS, against 564 ps from the own check ``clock_tree``; the two were not
-  reconciled.
-- The tile views read up to 2.0 ps (setup) and 4.0 ps (outputs' hold)
-  better than flat timing at SS (own check ``flat_timing``), because they
-  give the tile's clock pin its most capacitance alone; they serve only
-  the macro's closure. The macro's own views carry the same single value
-  on every input pin (``clk`` 2.9206 fF and ``aclk`` 3.1053 fF in the SS
-  late view of run top-route-w), so a chip's early clock into the macro
-  reads slightly late on them; by how much depends on the chip's driver
-  and was not measured.
+- The views' latest clock tree paths read about 10 ps below the own check
+  ``clock_tree``'s insertion at SS (section 5); the cause named there was
+  not measured on its own.
+- The views give each input pin its load range (``clk`` 2.33 to 2.92 fF
+  and ``aclk`` 2.52 to 3.11 fF in the SS views of run top-route-ad). A
+  tool that reads only ``capacitance`` takes the most.
+- Sign-off times the top on the tile views, where the tiles' registers
+  are not seen, so its port delays count from a register of the west
+  strip; flat timing counts them from the register nearest the mean of
+  all registers, the tiles' among them. The two agree when the tiles
+  stand near the strip's mean arrival, as in run top-route-ad; with the
+  tiles padded later (run top-route-ab) flat setup from ``res_ready``
+  read -2.85 ps where sign-off read +0.99 ps.
 - The LEF carries no antenna figures for its pins, so the chip's antenna
   check cannot count the macro's side of a net.
 - No DRC was run on the macro abutted to the texture cache, the shader core

@@ -427,6 +427,76 @@ Records of the runs that decided something are listed below the table.
      - n/a
      - 22,276
      - 3,674
+   * - tile-route-e
+     - cf63278, clean build
+     - sign-off (SIGNOFF PASS)
+     - 21.7
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 19,982
+     - 2,734
+   * - top-route-z
+     - cf63278, clean build
+     - detailed route (stopped in the ECO)
+     - -50.8 (global route)
+     - -2,291
+     - 2.1
+     - 0
+     - 1 (router); 27 counted in route_fix, 24 of them in its own M4 blockage
+     - 23,274
+     - 3,776
+   * - top-route-aa
+     - 8fbbf7d, clean build (tile-route-f as tile-route-e)
+     - ECO (stopped, RSZ-3017 on the held res_ready spine)
+     - -13.2 (before the ECO)
+     - -168
+     - -2.9
+     - 0
+     - 0
+     - 22,487
+     - 3,695
+   * - top-route-ab
+     - 66433ee, the ECO onwards on top-route-aa's build
+     - sign-off (SIGNOFF PASS)
+     - 1.0
+     - 0
+     - 4.5
+     - 0
+     - 0
+     - 22,490
+     - 3,695
+   * - top-route-ac
+     - 66433ee, clean build (tile-route-g as tile-route-e)
+     - sign-off (SIGNOFF PASS), byte for byte as top-route-ab
+     - 1.0
+     - 0
+     - 4.5
+     - 0
+     - 0
+     - 22,490
+     - 3,695
+   * - tile-route-h
+     - 61088c7, clean build
+     - sign-off (SIGNOFF PASS), as tile-route-e
+     - 21.7
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 19,982
+     - 2,734
+   * - top-route-ad
+     - 61088c7, clean build
+     - sign-off (SIGNOFF PASS)
+     - 1.4
+     - 0
+     - 4.5
+     - 0
+     - 0
+     - 22,599
+     - 3,709
 
 Records:
 
@@ -448,3 +518,6 @@ Records:
   runs tile-route-d and top-route-w, the clock tree's balance target (run
   top-route-v), run top-route-x, stopped after detailed routing, and the
   fence experiment of run top-grt-y.
+- matsu_tfu-closure-5.rst: the fifth closure pass, the clean builds of
+  runs top-route-z to top-route-ad, the run of record being tile-route-h
+  and top-route-ad.
