@@ -260,6 +260,10 @@ views' optimism 0.3, 0.3 and 0.4 ps against 1 ps. ``liberty_views`` finds
 the macro's views within 0.7 ps of flat at SS, TT and FF, and
 ``ir_spread`` 1.24% on VDD and 1.12% on VSS. ``signoff/pending`` is empty.
 
+``signoff run --release`` on the same build, each level into a folder of
+its own, gave ``SIGNOFF PASS tfu_lane: 27 passed`` and ``SIGNOFF PASS
+matsu_tfu: 31 passed`` (``record`` 23 of 23 items among them).
+
 6. Open and weak points found
 =============================
 
