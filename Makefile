@@ -24,6 +24,7 @@ model-test:
 # ----------------------------------------------------------------------------
 
 include tb/bench.mk
+include flow/stage.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/views.mk

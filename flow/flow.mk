@@ -26,37 +26,18 @@ TILE_ENV = FLOW_HOME=$(FLOW_HOME) TILE_BUILD=$(abspath $(TILE_BUILD)) THREADS=$(
 # Stage runner
 # ----------------------------------------------------------------------------
 
-# $(call tile_run,STAGE,COMMAND): log, run time and peak memory of one stage
-define tile_run
-	@mkdir -p $(TILE_BUILD)/logs
-	@echo "tile: $(1)"
-	@$(TILE_ENV) /usr/bin/time -f '$(1) %e s %M kB' -o $(TILE_BUILD)/logs/$(1).time \
-	    $(2) > $(TILE_BUILD)/logs/$(1).log 2>&1 \
-	    || { tail -n 30 $(TILE_BUILD)/logs/$(1).log; echo "tile: $(1) failed, see $(TILE_BUILD)/logs/$(1).log"; exit 1; }
-	@cat $(TILE_BUILD)/logs/$(1).time
-endef
+# Stages run from the checkout root
+tile_build = $(TILE_BUILD)
+tile_logs  = $(TILE_BUILD)/logs
+tile_start = $(TILE_ENV)
 
 tile_openroad = openroad -no_init -no_splash -exit $(TILE_SCRIPTS)/$(1)
-
-# A stage reruns when the content of its inputs changes, not their dates. Its
-# .hash file holds their checksums and is rewritten only when they differ,
-# and the stage's output depends on that file alone.
-# $(call tile_stamp,STAGE,FILES,VALUES)
-define tile_stamp
-$(TILE_BUILD)/$(1).hash: tile-always $(filter $(TILE_BUILD)/%,$(2))
-	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-endef
-
-.PHONY: tile-always
-tile-always:
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(eval $(call tile_stamp,synth,$(TILE_CONFIG) $(TILE_RTL_FILES),$(TILE_DONT_USE)))
+$(eval $(call stage_stamp,tile,synth,$(TILE_CONFIG) $(TILE_RTL_FILES),$(TILE_DONT_USE)))
 
 # ORFS is called as a plain command, not as $(MAKE), so that 'make -n' does
 # not run it and overwrite the stage's log.
@@ -64,7 +45,7 @@ TILE_ORFS_MAKE = env -u MAKEFLAGS -u MAKELEVEL make
 
 $(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/synth.hash
 	rm -rf $(TILE_ORFS)
-	$(call tile_run,1_synth,$(TILE_ORFS_MAKE) --no-print-directory -C $(FLOW_HOME) \
+	$(call stage_run,tile,1_synth,$(TILE_ORFS_MAKE) --no-print-directory -C $(FLOW_HOME) \
 	    DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(TILE_ORFS) NUM_CORES=$(TILE_THREADS) \
 	    DONT_USE_CELLS='$(TILE_DONT_USE)' $(TILE_YOSYS_V))
 	@mkdir -p $(TILE_BUILD)/reports
@@ -77,29 +58,29 @@ $(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/synth.hash
 
 TILE_COMMON = $(TILE_SCRIPTS)/tile_load.tcl $(TILE_SCRIPTS)/tile_checks.tcl
 
-$(eval $(call tile_stamp,floorplan,$(TILE_BUILD)/1_synth.v $(TILE_SCRIPTS)/tile_floorplan.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_UTILIZATION)))
+$(eval $(call stage_stamp,tile,floorplan,$(TILE_BUILD)/1_synth.v $(TILE_SCRIPTS)/tile_floorplan.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_UTILIZATION)))
 
 $(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/floorplan.hash
-	$(call tile_run,2_floorplan,$(call tile_openroad,tile_floorplan.tcl))
+	$(call stage_run,tile,2_floorplan,$(call tile_openroad,tile_floorplan.tcl))
 
-$(eval $(call tile_stamp,pdn,$(TILE_BUILD)/2_floorplan.odb $(TILE_SCRIPTS)/tile_pdn.tcl $(TILE_COMMON)))
+$(eval $(call stage_stamp,tile,pdn,$(TILE_BUILD)/2_floorplan.odb $(TILE_SCRIPTS)/tile_pdn.tcl $(TILE_COMMON)))
 
 $(TILE_BUILD)/3_pdn.odb: $(TILE_BUILD)/pdn.hash
-	$(call tile_run,3_pdn,$(call tile_openroad,tile_pdn.tcl))
+	$(call stage_run,tile,3_pdn,$(call tile_openroad,tile_pdn.tcl))
 
-$(eval $(call tile_stamp,scan,$(TILE_BUILD)/3_pdn.odb $(TILE_SCRIPTS)/scan_replace.tcl $(TILE_COMMON)))
+$(eval $(call stage_stamp,tile,scan,$(TILE_BUILD)/3_pdn.odb $(TILE_SCRIPTS)/scan_replace.tcl $(TILE_COMMON)))
 
 $(TILE_BUILD)/4_scan.odb: $(TILE_BUILD)/scan.hash
-	$(call tile_run,4_scan,$(call tile_openroad,scan_replace.tcl))
+	$(call stage_run,tile,4_scan,$(call tile_openroad,scan_replace.tcl))
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-$(eval $(call tile_stamp,place,$(TILE_BUILD)/4_scan.odb $(TILE_SCRIPTS)/tile_place.tcl $(TILE_SCRIPTS)/scan_stitch.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_THREADS)))
+$(eval $(call stage_stamp,tile,place,$(TILE_BUILD)/4_scan.odb $(TILE_SCRIPTS)/tile_place.tcl $(TILE_SCRIPTS)/scan_stitch.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_THREADS)))
 
 $(TILE_BUILD)/5_gpl.odb $(TILE_BUILD)/6_place.odb &: $(TILE_BUILD)/place.hash
-	$(call tile_run,6_place,$(call tile_openroad,tile_place.tcl))
+	$(call stage_run,tile,6_place,$(call tile_openroad,tile_place.tcl))
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -107,24 +88,24 @@ $(TILE_BUILD)/5_gpl.odb $(TILE_BUILD)/6_place.odb &: $(TILE_BUILD)/place.hash
 
 TILE_LATE = $(TILE_COMMON) $(TILE_SCRIPTS)/tile_clock.tcl
 
-$(eval $(call tile_stamp,cts,$(TILE_BUILD)/6_place.odb $(TILE_SCRIPTS)/tile_cts.tcl $(TILE_LATE) $(TILE_SDC),$(TILE_THREADS)))
+$(eval $(call stage_stamp,tile,cts,$(TILE_BUILD)/6_place.odb $(TILE_SCRIPTS)/tile_cts.tcl $(TILE_LATE) $(TILE_SDC),$(TILE_THREADS)))
 
 $(TILE_BUILD)/7_cts.odb: $(TILE_BUILD)/cts.hash
-	$(call tile_run,7_cts,$(call tile_openroad,tile_cts.tcl))
+	$(call stage_run,tile,7_cts,$(call tile_openroad,tile_cts.tcl))
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-$(eval $(call tile_stamp,grt,$(TILE_BUILD)/7_cts.odb $(TILE_SCRIPTS)/tile_grt.tcl $(TILE_LATE) $(TILE_SDC),$(TILE_THREADS)))
+$(eval $(call stage_stamp,tile,grt,$(TILE_BUILD)/7_cts.odb $(TILE_SCRIPTS)/tile_grt.tcl $(TILE_LATE) $(TILE_SDC),$(TILE_THREADS)))
 
 $(TILE_BUILD)/8_grt.odb: $(TILE_BUILD)/grt.hash
-	$(call tile_run,8_grt,$(call tile_openroad,tile_grt.tcl))
+	$(call stage_run,tile,8_grt,$(call tile_openroad,tile_grt.tcl))
 
-$(eval $(call tile_stamp,route,$(TILE_BUILD)/8_grt.odb $(TILE_SCRIPTS)/tile_route.tcl $(TILE_LATE) $(TILE_SDC),$(TILE_THREADS)))
+$(eval $(call stage_stamp,tile,route,$(TILE_BUILD)/8_grt.odb $(TILE_SCRIPTS)/tile_route.tcl $(TILE_LATE) $(TILE_SDC),$(TILE_THREADS)))
 
 $(TILE_BUILD)/9_route.odb: $(TILE_BUILD)/route.hash
-	$(call tile_run,9_route,$(call tile_openroad,tile_route.tcl))
+	$(call stage_run,tile,9_route,$(call tile_openroad,tile_route.tcl))
 
 # ----------------------------------------------------------------------------
 # Final database, netlist and GDS
@@ -135,22 +116,22 @@ $(TILE_BUILD)/9_route.odb: $(TILE_BUILD)/route.hash
 
 TILE_FINAL = $(foreach file,odb def v spef,$(TILE_BUILD)/final.$(file))
 
-$(eval $(call tile_stamp,final,$(TILE_BUILD)/9_route.odb $(TILE_SCRIPTS)/tile_final.tcl $(TILE_LATE) $(TILE_SDC),$(TILE_THREADS)))
+$(eval $(call stage_stamp,tile,final,$(TILE_BUILD)/9_route.odb $(TILE_SCRIPTS)/tile_final.tcl $(TILE_LATE) $(TILE_SDC),$(TILE_THREADS)))
 
 $(TILE_FINAL) &: $(TILE_BUILD)/final.hash
-	$(call tile_run,10_final,$(call tile_openroad,tile_final.tcl))
+	$(call stage_run,tile,10_final,$(call tile_openroad,tile_final.tcl))
 
 TILE_KIT       = $(FLOW_HOME)/platforms/asap7
 TILE_GDS_CELLS = $(foreach vt,L SL,$(TILE_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TILE_LEFS      = $(TILE_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(TILE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_REAL      = $(realpath $(TILE_BUILD))
 
-$(eval $(call tile_stamp,gds,$(TILE_BUILD)/final.def $(TILE_KIT)/KLayout/asap7.lyt $(TILE_GDS_CELLS) $(TILE_LEFS)))
+$(eval $(call stage_stamp,tile,gds,$(TILE_BUILD)/final.def $(TILE_KIT)/KLayout/asap7.lyt $(TILE_GDS_CELLS) $(TILE_LEFS)))
 
 $(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.hash
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_KIT)/KLayout/asap7.lyt \
 	    --output $(TILE_REAL)/final.lyt --lef-files $(TILE_LEFS) --reference-dir $(TILE_REAL)
-	$(call tile_run,11_gds,klayout -zz -rd design_name=tfu_lane -rd in_def=$(TILE_REAL)/final.def \
+	$(call stage_run,tile,11_gds,klayout -zz -rd design_name=tfu_lane -rd in_def=$(TILE_REAL)/final.def \
 	    -rd in_files='$(TILE_GDS_CELLS)' -rd seal_file= -rd out_file=$(TILE_REAL)/final.gds \
 	    -rd tech_file=$(TILE_REAL)/final.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
@@ -165,12 +146,12 @@ $(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.hash
 
 TILE_VIEWS = $(TILE_BUILD)/tfu_lane.lef $(foreach corner,ss tt ff,$(TILE_BUILD)/tfu_lane_$(corner).lib)
 
-$(eval $(call tile_stamp,abstract,$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef $(TILE_SCRIPTS)/tile_abstract.tcl $(TILE_COMMON) $(TILE_SDC)))
+$(eval $(call stage_stamp,tile,abstract,$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef $(TILE_SCRIPTS)/tile_abstract.tcl $(TILE_COMMON) $(TILE_SDC)))
 
 $(TILE_VIEWS) &: $(TILE_BUILD)/abstract.hash
-	$(call tile_run,12_views_ss,env TILE_CORNER=ss $(call tile_openroad,tile_abstract.tcl))
-	$(call tile_run,12_views_tt,env TILE_CORNER=tt $(call tile_openroad,tile_abstract.tcl))
-	$(call tile_run,12_views_ff,env TILE_CORNER=ff $(call tile_openroad,tile_abstract.tcl))
+	$(call stage_run,tile,12_views_ss,env TILE_CORNER=ss $(call tile_openroad,tile_abstract.tcl))
+	$(call stage_run,tile,12_views_tt,env TILE_CORNER=tt $(call tile_openroad,tile_abstract.tcl))
+	$(call stage_run,tile,12_views_ff,env TILE_CORNER=ff $(call tile_openroad,tile_abstract.tcl))
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -24,7 +24,7 @@ VIEWS_SDCS  = $(foreach mode,$(VIEWS_MODES),$(VIEWS_BUILD)/matsu_tfu_$(mode).sdc
 VIEWS_PINS  = $(VIEWS_BUILD)/matsu_tfu_pins.txt
 VIEWS_FILES = $(foreach pair,$(VIEWS_COPIES),$(VIEWS_BUILD)/$(lastword $(subst :, ,$(pair)))) $(VIEWS_SDCS) $(VIEWS_PINS)
 
-# $(call views_stamp,NAME,FILES,VALUES): as top_stamp, but no input is a
+# $(call views_stamp,NAME,FILES,VALUES): as stage_stamp, but no input is a
 # prerequisite, so the views never start the top's or the tile's flow.
 # They are taken from the run of record as they stand.
 define views_stamp

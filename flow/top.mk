@@ -34,45 +34,24 @@ TOP_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) TILE_VIEWS=$(abspath $(TOP_T
 # Stage runner
 # ----------------------------------------------------------------------------
 
-# $(call top_run,STAGE,COMMAND): log, run time and peak memory of one stage,
-# run from the build folder
-define top_run
-	@mkdir -p $(TOP_BUILD)/logs
-	@echo "top: $(1)"
-	@cd $(TOP_BUILD) && $(TOP_ENV) STAGE=$(1) /usr/bin/time -f '$(1) %e s %M kB' -o logs/$(1).time \
-	    $(2) > logs/$(1).log 2>&1 \
-	    || { tail -n 30 logs/$(1).log; echo "top: $(1) failed, see $(TOP_BUILD)/logs/$(1).log"; exit 1; }
-	@cat $(TOP_BUILD)/logs/$(1).time
-endef
+# Each stage runs from the build folder and is given its name in STAGE
+top_build = $(TOP_BUILD)
+top_logs  = logs
+top_start = cd $(TOP_BUILD) && $(TOP_ENV) STAGE=$(1)
 
 top_openroad = openroad -no_init -no_splash -exit $(abspath $(TOP_SCRIPTS))/$(1)
-
-# $(call top_stamp,STAGE,FILES,VALUES): a stage runs again only when the
-# content of its inputs or its settings change. Its .hash file holds their
-# checksums, is rewritten only when they differ, and the stage's output
-# depends on it alone. The tile's views count by content only: the top
-# never rebuilds the tile, whose own flow may be running at the same time.
-define top_stamp
-$(TOP_BUILD)/$(1).hash: top-always $(filter $(TOP_BUILD)/%,$(2))
-	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-endef
-
-.PHONY: top-always
-top-always:
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(eval $(call top_stamp,synth,$(TOP_CONFIG) $(TOP_RTL),$(TOP_DONT_USE)))
+$(eval $(call stage_stamp,top,synth,$(TOP_CONFIG) $(TOP_RTL),$(TOP_DONT_USE)))
 
 # The slang front end gives each black-boxed tile the last value of a genvar
 # in its body as a parameter, which the netlist reader refuses: it goes.
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.hash
 	rm -rf $(TOP_ORFS)
-	$(call top_run,1_synth,$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	$(call stage_run,top,1_synth,$(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	    DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_ORFS) NUM_CORES=$(THREADS) \
 	    VERILOG_FILES='$(abspath $(TOP_RTL))' DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_YOSYS_V))
 	@mkdir -p $(TOP_BUILD)/reports
@@ -83,21 +62,21 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.hash
 # Floorplan, grid and scan flops
 # ----------------------------------------------------------------------------
 
-$(eval $(call top_stamp,floorplan,$(TOP_BUILD)/1_synth.v $(TOP_TILE_LEF) $(TOP_SCRIPTS)/top_floorplan.tcl))
+$(eval $(call stage_stamp,top,floorplan,$(TOP_BUILD)/1_synth.v $(TOP_TILE_LEF) $(TOP_SCRIPTS)/top_floorplan.tcl))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.hash
-	$(call top_run,2_floorplan,$(call top_openroad,top_floorplan.tcl))
+	$(call stage_run,top,2_floorplan,$(call top_openroad,top_floorplan.tcl))
 
-$(eval $(call top_stamp,pdn,$(TOP_BUILD)/2_floorplan.odb $(TOP_SCRIPTS)/top_pdn.tcl $(TOP_CHECKS)))
+$(eval $(call stage_stamp,top,pdn,$(TOP_BUILD)/2_floorplan.odb $(TOP_SCRIPTS)/top_pdn.tcl $(TOP_CHECKS)))
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/pdn.hash
-	$(call top_run,3_pdn,$(call top_openroad,top_pdn.tcl))
+	$(call stage_run,top,3_pdn,$(call top_openroad,top_pdn.tcl))
 
 # The tile's swap serves the top as it stands, given the top's build folder
-$(eval $(call top_stamp,scan,$(TOP_BUILD)/3_pdn.odb $(TOP_SCRIPTS)/scan_replace.tcl $(TOP_SCRIPTS)/tile_load.tcl $(TOP_CHECKS)))
+$(eval $(call stage_stamp,top,scan,$(TOP_BUILD)/3_pdn.odb $(TOP_SCRIPTS)/scan_replace.tcl $(TOP_SCRIPTS)/tile_load.tcl $(TOP_CHECKS)))
 
 $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/scan.hash
-	$(call top_run,4_scan,env TILE_BUILD=$(abspath $(TOP_BUILD)) $(call top_openroad,scan_replace.tcl))
+	$(call stage_run,top,4_scan,env TILE_BUILD=$(abspath $(TOP_BUILD)) $(call top_openroad,scan_replace.tcl))
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -106,24 +85,24 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/scan.hash
 TOP_LOAD         = $(TOP_SCRIPTS)/top_load.tcl $(TOP_CHECKS)
 TOP_PLACE_INPUTS = $(TOP_SCRIPTS)/top_place.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS)
 
-$(eval $(call top_stamp,gpl,$(TOP_BUILD)/4_scan.odb $(TOP_PLACE_INPUTS),$(THREADS) $(TOP_TILE_CLOCKS)))
+$(eval $(call stage_stamp,top,gpl,$(TOP_BUILD)/4_scan.odb $(TOP_PLACE_INPUTS),$(THREADS) $(TOP_TILE_CLOCKS)))
 
 $(TOP_BUILD)/5_gpl.odb: $(TOP_BUILD)/gpl.hash
-	$(call top_run,gpl,$(call top_openroad,top_place.tcl))
+	$(call stage_run,top,gpl,$(call top_openroad,top_place.tcl))
 
-$(eval $(call top_stamp,place,$(TOP_BUILD)/5_gpl.odb $(TOP_PLACE_INPUTS),$(THREADS) $(TOP_TILE_CLOCKS)))
+$(eval $(call stage_stamp,top,place,$(TOP_BUILD)/5_gpl.odb $(TOP_PLACE_INPUTS),$(THREADS) $(TOP_TILE_CLOCKS)))
 
 $(TOP_BUILD)/6_place.odb: $(TOP_BUILD)/place.hash
-	$(call top_run,place,$(call top_openroad,top_place.tcl))
+	$(call stage_run,top,place,$(call top_openroad,top_place.tcl))
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
-$(eval $(call top_stamp,cts,$(TOP_BUILD)/6_place.odb $(TOP_SCRIPTS)/top_cts.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(THREADS) $(TOP_TILE_CLOCKS)))
+$(eval $(call stage_stamp,top,cts,$(TOP_BUILD)/6_place.odb $(TOP_SCRIPTS)/top_cts.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(THREADS) $(TOP_TILE_CLOCKS)))
 
 $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/cts.hash
-	$(call top_run,cts,$(call top_openroad,top_cts.tcl))
+	$(call stage_run,top,cts,$(call top_openroad,top_cts.tcl))
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -136,15 +115,15 @@ TOP_ROUTE_THREADS ?= 8
 # The global route stops at more overflow than this
 TOP_GRT_OVERFLOW ?= 0
 
-$(eval $(call top_stamp,grt,$(TOP_BUILD)/7_cts.odb $(TOP_SCRIPTS)/top_route.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(THREADS) $(TOP_TILE_CLOCKS) $(TOP_GRT_OVERFLOW)))
+$(eval $(call stage_stamp,top,grt,$(TOP_BUILD)/7_cts.odb $(TOP_SCRIPTS)/top_route.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(THREADS) $(TOP_TILE_CLOCKS) $(TOP_GRT_OVERFLOW)))
 
 $(TOP_BUILD)/8_grt.odb: $(TOP_BUILD)/grt.hash
-	$(call top_run,grt,env GRT_OVERFLOW=$(TOP_GRT_OVERFLOW) $(call top_openroad,top_route.tcl))
+	$(call stage_run,top,grt,env GRT_OVERFLOW=$(TOP_GRT_OVERFLOW) $(call top_openroad,top_route.tcl))
 
-$(eval $(call top_stamp,route,$(TOP_BUILD)/8_grt.odb $(TOP_SCRIPTS)/top_route.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(TOP_ROUTE_THREADS) $(TOP_TILE_CLOCKS)))
+$(eval $(call stage_stamp,top,route,$(TOP_BUILD)/8_grt.odb $(TOP_SCRIPTS)/top_route.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(TOP_ROUTE_THREADS) $(TOP_TILE_CLOCKS)))
 
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/route.hash
-	$(call top_run,route,env THREADS=$(TOP_ROUTE_THREADS) $(call top_openroad,top_route.tcl))
+	$(call stage_run,top,route,env THREADS=$(TOP_ROUTE_THREADS) $(call top_openroad,top_route.tcl))
 
 # ----------------------------------------------------------------------------
 # Post-route repair and ECO
@@ -153,25 +132,25 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/route.hash
 # Then threshold swaps between LVT and SLVT, which keep every cell's outline
 # and pins and so need no routing. Extraction runs in a session of its own.
 
-$(eval $(call top_stamp,route_fix,$(TOP_BUILD)/9_route.odb $(TOP_SCRIPTS)/top_route_fix.tcl $(TOP_LOAD),$(TOP_ROUTE_THREADS)))
+$(eval $(call stage_stamp,top,route_fix,$(TOP_BUILD)/9_route.odb $(TOP_SCRIPTS)/top_route_fix.tcl $(TOP_LOAD),$(TOP_ROUTE_THREADS)))
 
 $(TOP_BUILD)/9_fix.odb: $(TOP_BUILD)/route_fix.hash
-	$(call top_run,route_fix,env THREADS=$(TOP_ROUTE_THREADS) $(call top_openroad,top_route_fix.tcl))
+	$(call stage_run,top,route_fix,env THREADS=$(TOP_ROUTE_THREADS) $(call top_openroad,top_route_fix.tcl))
 
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/9_fix.odb $(TOP_SCRIPTS)/top_eco.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(TOP_TILE_CLOCKS)))
+$(eval $(call stage_stamp,top,eco,$(TOP_BUILD)/9_fix.odb $(TOP_SCRIPTS)/top_eco.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(TOP_TILE_CLOCKS)))
 
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/eco.hash
-	$(call top_run,eco_extract,$(call top_openroad,top_eco.tcl))
-	$(call top_run,eco,$(call top_openroad,top_eco.tcl))
+	$(call stage_run,top,eco_extract,$(call top_openroad,top_eco.tcl))
+	$(call stage_run,top,eco,$(call top_openroad,top_eco.tcl))
 
 # ----------------------------------------------------------------------------
 # Final views and GDS
 # ----------------------------------------------------------------------------
 
-$(eval $(call top_stamp,final,$(TOP_BUILD)/9_eco.odb $(TOP_SCRIPTS)/top_final.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(TOP_TILE_CLOCKS)))
+$(eval $(call stage_stamp,top,final,$(TOP_BUILD)/9_eco.odb $(TOP_SCRIPTS)/top_final.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(TOP_TILE_CLOCKS)))
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/final.hash
-	$(call top_run,final,$(call top_openroad,top_final.tcl))
+	$(call stage_run,top,final,$(call top_openroad,top_final.tcl))
 
 # The KLayout technology names its LEFs relative to the DEF's folder, so it
 # is written there and both are named by their real path (build is a link):
@@ -181,7 +160,7 @@ TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 TOP_GDS_IN   = $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
                $(TOP_TILE_DIR)/final.gds
 
-$(eval $(call top_stamp,gds,$(TOP_BUILD)/final.def $(TOP_GDS_IN)))
+$(eval $(call stage_stamp,top,gds,$(TOP_BUILD)/final.def $(TOP_GDS_IN)))
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.hash
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -189,7 +168,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.hash
 	    --lef-files $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	        $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(TOP_TILE_LEF)) \
 	    --reference-dir $(TOP_REAL)
-	$(call top_run,gds,klayout -zz -rd design_name=matsu_tfu -rd in_def=$(TOP_REAL)/final.def \
+	$(call stage_run,top,gds,klayout -zz -rd design_name=matsu_tfu -rd in_def=$(TOP_REAL)/final.def \
 	    -rd in_files='$(abspath $(TOP_GDS_IN))' -rd seal_file= -rd out_file=$(TOP_REAL)/final.gds \
 	    -rd tech_file=$(TOP_REAL)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 

@@ -71,6 +71,17 @@ proc stitch_chain {chain order} {
     odb::dbNet_destroy $tied
 }
 
+# A BUFx12f at (x, y) um, driven from net input unless that is NULL
+proc place_buffer {name x y input} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    if {$input ne "NULL"} { [$inst findITerm A] connect $input }
+    set output [odb::dbNet_create $::block ${name}_out]
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
 # ============================================================================
 # Global placement
 # ============================================================================
@@ -233,12 +244,8 @@ join_fences
 
 # A buffer at (x, y) um that takes over the loads given; returns its input
 proc spine_buffer {name x y input loads {fixed 1}} {
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
-    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-    $inst setPlacementStatus PLACED
-    if {$input ne "NULL"} { [$inst findITerm A] connect $input }
-    set output [odb::dbNet_create $::block ${name}_out]
-    [$inst findITerm Y] connect $output
+    set inst [place_buffer $name $x $y $input]
+    set output [[$inst findITerm Y] getNet]
     foreach load $loads {
         $load disconnect
         $load connect $output
@@ -357,13 +364,8 @@ proc se_repeater {spine k} {
     if {![dict exists $se_repeaters $spine,$k]} {
         set input [se_repeater $spine [expr {$k - 1}]]
         lassign [se_point $spine [expr {$k * $se_step}]] x y
-        set inst [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_en_${spine}_$k]
-        $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $input
-        set output [odb::dbNet_create $::block scan_en_${spine}_${k}_out]
-        [$inst findITerm Y] connect $output
-        dict set se_repeaters $spine,$k $output
+        set inst [place_buffer scan_en_${spine}_$k $x $y $input]
+        dict set se_repeaters $spine,$k [[$inst findITerm Y] getNet]
     }
     return [dict get $se_repeaters $spine,$k]
 }
