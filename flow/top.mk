@@ -128,14 +128,32 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/route.hash
 # ----------------------------------------------------------------------------
 # Post-route repair and ECO
 # ----------------------------------------------------------------------------
-# The nets at the router's last markers are routed again among the others.
-# Then threshold swaps between LVT and SLVT, which keep every cell's outline
+# The nets at the router's last markers are routed again among the others,
+# and the router's next pass over the result, in a session of its own, must
+# leave no marker. Then threshold swaps between LVT and SLVT, which keep every cell's outline
 # and pins and so need no routing. Extraction runs in a session of its own.
 
 $(eval $(call stage_stamp,top,route_fix,$(TOP_BUILD)/9_route.odb $(TOP_SCRIPTS)/top_route_fix.tcl $(TOP_LOAD),$(TOP_ROUTE_THREADS)))
 
 $(TOP_BUILD)/9_fix.odb: $(TOP_BUILD)/route_fix.hash
 	$(call stage_run,top,route_fix,env THREADS=$(TOP_ROUTE_THREADS) $(call top_openroad,top_route_fix.tcl))
+	$(call stage_run,top,route_fix_check,env THREADS=$(TOP_ROUTE_THREADS) $(call top_openroad,top_route_fix.tcl))
+
+# The check's own failure case: a VSS wire planted over a top cell's output
+# pin, which no reroute removes, must stop it. It needs a routed top whose
+# router left markers, since the check runs only after a repair.
+TOP_PROBE = $(TOP_BUILD)/route_fix_probe
+
+.PHONY: top-route-fix-probe
+top-route-fix-probe: $(TOP_BUILD)/9_fix.odb
+	rm -rf $(TOP_PROBE) && mkdir -p $(TOP_PROBE)/reports
+	cp $(TOP_BUILD)/reports/route_drc.rpt $(TOP_PROBE)/reports/
+	cd $(TOP_PROBE) && PLANT_IN=../9_repair.odb PLANT_OUT=9_repair.odb $(call top_openroad,plant_short.tcl) > plant.log 2>&1
+	@cd $(TOP_PROBE) && $(TOP_ENV) STAGE=route_fix_check THREADS=$(TOP_ROUTE_THREADS) \
+	    $(call top_openroad,top_route_fix.tcl) > route_fix_check.log 2>&1; \
+	  grep -h "plant_short:\|markers left" plant.log route_fix_check.log; \
+	  if grep -q "markers left, see" route_fix_check.log; then echo "top: route_fix_check stopped on the planted short"; \
+	  else echo "top: route_fix_check did not stop on the planted short"; exit 1; fi
 
 $(eval $(call stage_stamp,top,eco,$(TOP_BUILD)/9_fix.odb $(TOP_SCRIPTS)/top_eco.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(TOP_TILE_CLOCKS)))
 

@@ -2,7 +2,11 @@
 # top_route_fix.tcl: matsu_tfu reroute of the nets that the router left
 # ============================================================================
 
-set input 9_route.odb
+# The repair and its check run in two sessions. A second detailed_route in
+# one session keeps the first one's design, blockages that are gone
+# included, and counted 48 markers where the first had left 24.
+set pass [dict get {route_fix repair route_fix_check check} $::env(STAGE)]
+set input [dict get {repair 9_route.odb check 9_repair.odb} $pass]
 set tile_tree 1
 set clock_tree_built 1
 source $::env(SCRIPTS)/top_load.tcl
@@ -50,7 +54,7 @@ foreach line [split $report "\n"] {
 set names [lsort -unique $names]
 puts "route_fix: $markers markers, [llength $names] nets to route again, [llength $edge_markers] at a tile's edge"
 
-if {$markers} {
+if {$pass eq "repair" && $markers} {
     proc find_net {name} {
         set net [$::block findNet $name]
         if {$net eq "NULL"} { set net [$::block findNet [string map {\\ {}} $name]] }
@@ -172,21 +176,48 @@ if {$markers} {
             [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         puts "route_fix: $layer blockage outside the tile edge at x = [expr {$x / double($dbu)}] um"
     }
-    lappend blockages {*}[tile_edge_blockages]
+    set edge_blockages [tile_edge_blockages]
     detailed_route \
         -output_drc $reports/route_fix_drc.rpt \
         -drc_report_iter_step 5 \
         -verbose 1
     remove_blockages $blockages
-    if {![design_is_routed]} {
-        error "nets are left unrouted"
-    }
-    set stream [open $reports/route_fix_drc.rpt]
-    set left [regexp -all -line {^violation type:} [read $stream]]
-    close $stream
-    puts "route_fix: $left markers left"
-    global_connect
-    check_supplies
+    remove_blockages $edge_blockages
+}
+if {$pass eq "repair"} {
+    write_db 9_repair.odb
 }
 
-write_db 9_fix.odb
+# ============================================================================
+# Check of the repair
+# ============================================================================
+# Markers counted with the repair's own blockages standing can lie inside
+# them (24 of 24 in run top-route-ad, in the M4 blockage at tile 5's west
+# edge). Once they are gone, the router repairs the routing once more as it
+# stands, with no wire destroyed and the tile-edge blockages of every other
+# route in place, and its own count of that pass decides. A bare checker
+# run would also report false markers at the tiles' edges.
+
+if {$pass eq "check"} {
+    if {$markers} {
+        set edge_blockages [tile_edge_blockages]
+        file delete -force $reports/route_fix_check.rpt
+        detailed_route \
+            -output_drc $reports/route_fix_check.rpt \
+            -verbose 1
+        remove_blockages $edge_blockages
+        if {![design_is_routed]} {
+            error "nets are left unrouted"
+        }
+        set stream [open $reports/route_fix_check.rpt]
+        set left [regexp -all -line {^violation type:} [read $stream]]
+        close $stream
+        puts "route_fix: $left markers left once the repair's blockages went"
+        if {$left} {
+            error "route_fix: $left markers left, see $reports/route_fix_check.rpt"
+        }
+        global_connect
+        check_supplies
+    }
+    write_db 9_fix.odb
+}
