@@ -528,6 +528,15 @@ the tile and comes back to its pins on M6 through the tile's obstruction:
 0.7 um of the edge and 14 um apart (run top-route-v). The tiles' pins are
 on M6 and below, so none loses its access.
 
+The repair's blockages go once it has routed, and in a session of its own
+the router repairs the routing once more as it stands, with the tile-edge
+blockages in place and no wire destroyed. A marker left by that pass stops
+the flow. Counted with its blockages still in place, the repair of run
+top-route-ad left 24 markers, all of them wires into tile 5's pins inside
+its own M4 blockage, and the pass after it left none. A second pass in the
+same session is not used, because the router keeps its first design there,
+removed blockages included.
+
 7. Clock tree
 =============
 
@@ -641,8 +650,13 @@ M1, M2   Rails on every row    0.018 um  0.54 um       Strips, band and channels
 M7       Straps                0.288 um  4.24 um       West strip, five pairs
 M7       Straps                0.544 um  10.8 um       Column, band and east strip
 M8       Straps                1.6 um    10.8 um       Whole macro
-M9       Straps, macro pins    1.6 um    10.8 um       Whole macro
+M9       Straps, macro pins    1.6 um    10.8 um       Whole macro, edge to edge
 ======== ===================== ========= ============= ============================
+
+The M9 straps run from the south edge to the north edge of the macro, so
+that the chip's straps meet them across the gap between copies. The M8
+straps already run from edge to edge, since the core spans the whole
+width, while the rows stop 0.261 um short of the south and north edges.
 
 Every M7 strap has a via stack to each rail of its net that it crosses. The
 west strip's straps are spread evenly from its west edge to 3 um short of

@@ -14,6 +14,32 @@ if {[info exists ::env(TOP_VIEW)] && $::env(TOP_VIEW) eq "lef"} {
     # The parent routes nothing over the macro, so every layer that it uses
     # is blocked whole.
     write_abstract_lef -bloat_occupied_layers matsu_tfu.lef
+
+    # The writer blocks the bounding box of the shapes, which starts at the
+    # lowest route (y = 0.243 um) and leaves a strip along the south edge
+    # open. Every blockage is widened to the die area, since no pin lies on
+    # that edge.
+    set die [[ord::get_db_block] getDieArea]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+        format %g [expr {double($value) / $units}]
+    }]
+    set stream [open matsu_tfu.lef]
+    set lef [read $stream]
+    close $stream
+    if {![regexp -indices {\n  OBS\n.*?\n  END\n} $lef section]} {
+        error "no OBS section in matsu_tfu.lef"
+    }
+    set blockages [string range $lef {*}$section]
+    set layers [regexp -all {LAYER \S+ ;} $blockages]
+    set rects [regsub -all {RECT\s+\S+ \S+ \S+ \S+ ;} $blockages "RECT  $outline ;" blockages]
+    if {$layers == 0 || $rects != $layers} {
+        error "expected one blockage a layer in matsu_tfu.lef, found $rects on $layers layers"
+    }
+    set stream [open matsu_tfu.lef w]
+    puts -nonewline $stream [string replace $lef {*}$section $blockages]
+    close $stream
+    puts "blockages widened to the die area ($outline) on $layers layers"
     exit
 }
 

@@ -55,9 +55,11 @@ set first_strap [expr {int(ceil(($column_x - 1.0) / 5.4))}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 \
     -offset [expr {1.0 + 5.4 * $first_strap}] -starts_with [expr {$first_strap % 2 ? "POWER" : "GROUND"}]
 
-# M8 and M9 carry no signals, so their mesh is as dense as the M7 straps
+# M8 and M9 carry no signals, so their mesh is as dense as the M7 straps.
+# M9 runs to the die's north and south edges, where the chip's straps meet
+# it across the gap between copies; the core's rows stop 0.261 um short.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
 
 # pdngen places V6 cuts 34 nm apart and V8 cuts closer than the GDS
 # rules allow. The cut pitches below keep 45 nm between V6 cuts and give
