@@ -47,6 +47,11 @@ proc read_scope_parasitics {scope} {
     }
 }
 
+# The SDC's driving cell is left off, so the clocks enter their pins with an
+# ideal transition, as in the macro's views. The chip's own driver is then
+# counted once, by the chip.
+set ::sdc_driving_cell {}
+
 # The port delays need the parasitics, and the SDC's loads count only once
 # the parasitics are read again.
 read_scope_parasitics $scope
@@ -133,14 +138,21 @@ if {$scope eq "flat"} {
 # ----------------------------------------------------------------------------
 # Arrival at each flop and at each tile's clock pin
 # ----------------------------------------------------------------------------
+# Early and late arrival of each edge, counted from that edge at the pin
 
 set table [open $::out/clock_tree_${scope}_$::corner.flops w]
 foreach pin $flops {
     set clocks [get_property $pin clocks]
     set clock [expr {[llength $clocks] == 1 ? [get_full_name [lindex $clocks 0]] : "none"}]
     set instance [get_full_name [$pin instance]]
-    puts $table [format "%s %s %.2f %.2f %d" $instance $clock \
-        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [info exists on_port($instance)]]
+    set times {}
+    foreach edge {rise fall} {
+        set start [expr {$clock eq "none" ? 0 : [sta::time_sta_ui [[sta::find_clock $clock] time $edge]]}]
+        foreach side {min max} {
+            lappend times [expr {[get_property $pin arrival_${side}_$edge] - $start}]
+        }
+    }
+    puts $table [format "%s %s %.2f %.2f %.2f %.2f %d" $instance $clock {*}$times [info exists on_port($instance)]]
 }
 close $table
 

@@ -102,3 +102,40 @@ def netlist_cells(path):
     if not modules:
         raise CannotRun(f"{path} holds no module")
     return modules
+
+
+def kit_cells(out):
+    """Verilog models of the kit's LVT and SLVT cells, from their Liberty.
+    Yosys leaves out the clock gates, whose model comes with the RTL."""
+    if "FLOW_HOME" not in os.environ:
+        raise CannotRun("FLOW_HOME is not set")
+    libraries = []
+    for vt in ("LVT", "SLVT"):
+        for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
+            found = sorted((pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM")
+                           .glob(f"asap7sc7p5t_{group}_{vt}_TT_nldm_*.lib*"))
+            if len(found) != 1:
+                raise CannotRun(f"expected one {group} {vt} TT library, found {len(found)}")
+            libraries += found
+    script = " ".join(f"read_liberty -ignore_miss_func -ignore_miss_data_latch {path};" for path in libraries)
+    run(["yosys", "-q", "-p", f"{script} write_verilog -noattr {out / 'cells.v'}"], out / "cells.log", 600)
+    return out / "cells.v"
+
+
+def models_for(netlists, cells, icg_model, out):
+    """Empty modules for physical cells such as taps, which have no pins.
+    Any other cell without a model stops the check."""
+    defined = set(re.findall(r"^module\s+(\w+)", cells.read_text() + pathlib.Path(icg_model).read_text(), re.M))
+    used, bare = {}, set()
+    for netlist in netlists:
+        for module, kinds in netlist_cells(netlist).items():
+            defined.add(module)
+            for kind, count in kinds.items():
+                used[kind] = used.get(kind, 0) + count
+        bare |= set(re.findall(r"^\s*(\w+)\s+\S+\s*\(\s*\)\s*;", pathlib.Path(netlist).read_text(), re.M))
+    missing = sorted(set(used) - defined - bare)
+    if missing:
+        raise CannotRun(f"no model for {', '.join(missing)}")
+    stubs = out / "physical_cells.v"
+    stubs.write_text("".join(f"module {kind}();\nendmodule\n" for kind in sorted(bare - defined)))
+    return stubs, used

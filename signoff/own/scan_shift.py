@@ -3,7 +3,6 @@
 # ============================================================================
 
 import argparse
-import os
 import pathlib
 import re
 import shutil
@@ -23,43 +22,6 @@ parser.add_argument("--threads", default="2")
 parser.add_argument("--timeout", type=int, default=3600)
 args = parser.parse_args()
 out = pathlib.Path(args.out)
-
-
-def kit_cells():
-    """Verilog models of the kit's LVT and SLVT cells, from their Liberty.
-    Yosys leaves out the clock gates, whose model comes with the RTL."""
-    if "FLOW_HOME" not in os.environ:
-        raise own.CannotRun("FLOW_HOME is not set")
-    libraries = []
-    for vt in ("LVT", "SLVT"):
-        for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
-            found = sorted((pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM")
-                           .glob(f"asap7sc7p5t_{group}_{vt}_TT_nldm_*.lib*"))
-            if len(found) != 1:
-                raise own.CannotRun(f"expected one {group} {vt} TT library, found {len(found)}")
-            libraries += found
-    script = " ".join(f"read_liberty -ignore_miss_func -ignore_miss_data_latch {path};" for path in libraries)
-    own.run(["yosys", "-q", "-p", f"{script} write_verilog -noattr {out / 'cells.v'}"], out / "cells.log", 600)
-    return out / "cells.v"
-
-
-def models_for(netlists, cells):
-    """Empty modules for physical cells such as taps, which have no pins.
-    Any other cell without a model stops the check."""
-    defined = set(re.findall(r"^module\s+(\w+)", cells.read_text() + pathlib.Path(args.icg_model).read_text(), re.M))
-    used, bare = {}, set()
-    for netlist in netlists:
-        for module, kinds in own.netlist_cells(netlist).items():
-            defined.add(module)
-            for kind, count in kinds.items():
-                used[kind] = used.get(kind, 0) + count
-        bare |= set(re.findall(r"^\s*(\w+)\s+\S+\s*\(\s*\)\s*;", pathlib.Path(netlist).read_text(), re.M))
-    missing = sorted(set(used) - defined - bare)
-    if missing:
-        raise own.CannotRun(f"no model for {', '.join(missing)}")
-    stubs = out / "physical_cells.v"
-    stubs.write_text("".join(f"module {kind}();\nendmodule\n" for kind in sorted(bare - defined)))
-    return stubs, used
 
 
 def chain_count(netlist, module):
@@ -126,13 +88,13 @@ def simulate(level, netlists, cells, stubs, chains):
 def body():
     own.need(args.tile_netlist, args.top_netlist, args.icg_model)
     out.mkdir(parents=True, exist_ok=True)
-    cells = kit_cells()
+    cells = own.kit_cells(out)
 
     failures = []
     figures = []
     levels = (("tfu_lane", [args.tile_netlist], 1), ("matsu_tfu", [args.tile_netlist, args.top_netlist], 16))
     for level, netlists, copies in levels:
-        stubs, used = models_for(netlists, cells)
+        stubs, used = own.models_for(netlists, cells, args.icg_model, out)
         chains = chain_count(netlists[-1], level)
         found = simulate(level, netlists, cells, stubs, chains)
 
