@@ -54,7 +54,8 @@ OWN_TIMING_ARGS = --tile-netlist $(OWN_TILE_NETLIST) --top-netlist $(OWN_TOP_NET
 # Checks
 # ----------------------------------------------------------------------------
 
-OWN_CHECKS = slvt-share outline x-after-reset scan-shift clock-tree flat-timing liberty-views ir-spread
+OWN_CHECKS = slvt-share outline x-after-reset scan-shift clock-tree flat-timing liberty-views ir-spread \
+             array power-corners
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-placed-views
 
@@ -83,7 +84,7 @@ own-scan-shift:
 
 own-clock-tree:
 	$(PYTHON) $(OWN_SCRIPTS)/clock_tree.py $(OWN_TIMING_ARGS) --tile-sdc $(OWN_TILE_SDC) --top-sdc $(OWN_TOP_SDC) \
-	  --out $(OWN_OUT)/clock_tree
+	  --early-lib '$(OWN_TOP_LIB:.lib=_early.lib)' --late-lib '$(OWN_TOP_LIB:.lib=_late.lib)' --out $(OWN_OUT)/clock_tree
 
 # OWN_JOBS sta sessions run at once, each with OWN_THREADS threads
 own-flat-timing:
@@ -111,3 +112,5 @@ own-placed-views:
 	  > $(OWN_BUILD)/placed/matsu_tfu.log 2>&1 || { tail -20 $(OWN_BUILD)/placed/matsu_tfu.log; exit 1; }
 
 include $(OWN_SCRIPTS)/ir.mk
+include $(OWN_SCRIPTS)/array.mk
+include $(OWN_SCRIPTS)/power.mk
