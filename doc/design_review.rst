@@ -353,3 +353,75 @@ fix is given, and the run or check that shows the result is named.
      - No change to the convention; the tiles stand near the strip's mean
        arrival with the target of C15.
      - ``flat_timing`` and ``clock_tree`` in run top-route-ad.
+
+3. Release 1.1 and power recovery
+=================================
+
+A reading of the plan for release 1.1 and for the power recovery of
+release 1.2, against the statement of work, the records and the sign-off
+help, gave the findings below. H1 to H3 are covered in release 1.1. H4
+and H5 concern the power recovery, which starts from release 1.1 and had
+not started when release 1.1 was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Finding
+     - Fix
+     - Cover
+   * - H1
+     - A check of the route repair that reroutes the nets without the
+       tile-edge blockages sends the router back to the edge tracks
+       (``op_probes[26]`` and ``op_valid[14]`` in runs top-route-m to q),
+       and a bare checker run reports false markers at the tiles' edges;
+       either stops a routing that sign-off passes.
+     - ``route_fix`` removes only its own marker blockages, keeps the
+       tile-edge blockages, and in a session of its own runs one
+       incremental detailed route with no wire destroyed; any marker of
+       that pass stops the stage (commit c01a278, specification,
+       section 6.5).
+     - ``route_fix`` on run top-route-ad's routed database: the repair
+       left 24 markers inside its own M4 blockage, the check's pass left 0.
+       ``make top-route-fix-probe``, with a ``VSS`` wire planted on M1 over
+       ``aclk_branch/Y``: the stage stopped on the one short. The clean
+       build of run top-route-ae: see ``runs/matsu_tfu-closure-6.rst``.
+   * - H2
+     - An array check that asks the straps of neighbours to meet fails at
+       any legal pitch (gaps of 2.16 um and 7.29 um), and one that
+       compares neighbours' nets can never fail; at 232.2 um side by side
+       the east copies' ``VSS`` straps lie on the grid's ``VDD`` lines
+       unseen.
+     - Each copy's M8 and M9 straps are checked against the chip's 10.8 um
+       grid laid over a 2 x 2 array in the south-west copy's phase (own
+       check ``array``, integration notes, section 4.1).
+     - ``array`` fails at 232.2 um side by side (M9) and at 437.4 um one
+       above the other (M8) on run top-route-ad's GDS, and passes at
+       226.8 x 432.0 um in the clean build of run top-route-ae.
+   * - H3
+     - Sign-off counts sixteen copies of lane 0, its bench's named
+       instance, so savings in lanes of other channels, such as a D32F
+       sample's constant channels 1 to 3, never reach ``power_mw``, and a
+       tile power goal cannot move.
+     - The macro's power is measured flat with every tile at its own
+       activity (own check ``power_corners``); sign-off's ``power_mw`` is
+       given beside it (integration notes, section 10.1).
+     - ``power_corners`` at SS, TT and FF in the clean build of run
+       top-route-ae; it fails with tile 5's activity left out
+       (``OWN_POWER_DROP_TILE=5`` on run top-route-ad: 0.0% annotated).
+   * - H4
+     - A new enable or gated clock has no activity in the old simulation,
+       and a placed design has no clock tree, so power ideas judged at
+       placement on old activity read no saving.
+     - Each candidate's netlist is simulated again over the same window,
+       and clock ideas are judged after the clock tree.
+     - Open: the power recovery of release 1.2 has not started.
+   * - H5
+     - A missed power goal in the pending list makes the top SIGNOFF OPEN
+       and ``--release`` fails, so release 1.2 could only go out unsigned
+       after a signed-off release 1.1.
+     - The 10% is the power recovery's own aim, outside any bounded goal
+       of sign-off; a release is tagged only from SIGNOFF PASS, and a miss
+       is reported with its best figure and attempts.
+     - Open: the power recovery of release 1.2 has not started.
