@@ -18,10 +18,14 @@ SRAM. The chip places 64 copies, one beside each shader core.
 
 The macro is 224.640 x 424.710 um (Matsu-TFU specification, section 6.1).
 It is routed, its GDS holds the sixteen tile layouts, and its views are
-written from the routed database. The run of record is top-route-f, and
-every figure below comes from it unless another run is named. The macro is
-not signed off. The open items of its last sign-off run are listed in
-section 12.
+written from the routed database. The run of record is release 1.1's clean
+build, runs tile-route-i and top-route-ae, which gave SIGNOFF PASS at both
+levels with every own check passing. Figures that name run top-route-ad
+come from the clean build before it, whose flow differs in the M9 straps'
+ends, the LEF's blockages and the route repair's own check; run
+top-route-ae gave the same timing, power, drop, clock and ECO figures
+(``runs/matsu_tfu-closure-6.rst``). The open items are listed in section
+12.
 
 2. Views
 ========
@@ -167,7 +171,7 @@ to 55
 The macro is placed in orientation R0 only, so that the footprint link
 faces west, the result link faces east and the supply straps keep the
 phase given below. Its M8 and M9 straps are listed below, as centres from
-the south-west corner in um (runs top-route-r and top-route-w). Every strap is 1.6 um wide,
+the south-west corner in um (run top-route-ae). Every strap is 1.6 um wide,
 and the two supplies alternate every 5.4 um.
 
 ===== ========== ======= ============================ ============================ =========================
@@ -178,6 +182,10 @@ M9    Vertical   10.8    x = 2.0 + 10.8 *k*,          x = 7.4 + 10.8 *k*,       
 M8    Horizontal 10.8    y = 2.27 + 10.8 *k*,         y = 7.67 + 10.8 *k*,         Full width, pins at the
                          *k* = 0 to 39                *k* = 0 to 38                west and east edges
 ===== ========== ======= ============================ ============================ =========================
+
+The M9 straps run from the south edge to the north edge, so the pin order
+file lists each of them on both edges as well. A chip strap that joins
+them across the 7.29 um gap to the next copy ends on the macro's edge.
 
 The chip's M8 and M9 grids over the array use the same pitch of 10.8 um and
 the same phase, and every copy's origin lies on a multiple of 10.8 um from
@@ -191,14 +199,72 @@ chip places in it, the texture cache and the shader core beside the macro
 and the routes to the north pins above it.
 
 The LEF blocks M1 to M9 and the threshold-voltage layers over the whole
-outline above y = 0.243 um, so the chip neither places nor routes over the
-macro and reaches it only at its pins. The macro's M1 and M2 rails end on
-the west and east edges as pins of the supplies, ``VSS`` at y = 0.27 +
-0.54 *n* and ``VDD`` at y = 0.54 + 0.54 *n* um. Rows of the chip that abut
-those edges must carry the same supply at each height, or end short of the
-edge. The strip below y = 0.243 um is left open in the LEF, while the
-macro's first ``VSS`` rail lies at y = 0.261 to 0.279 um, so the chip keeps
-that strip free of metal.
+outline, so the chip neither places nor routes over the macro and reaches
+it only at its pins. The cut layers are not blocked. OpenROAD's abstract
+writer blocks the extent of the macro's shapes, which starts at the lowest
+route (y = 0.243 um) and left a strip along the south edge open, so
+``flow/scripts/top_abstract.tcl`` widens every blockage to the die area.
+No signal pin lies on that edge.
+
+The macro's M1 and M2 rails end on the west and east edges as pins of the
+supplies, ``VSS`` at y = 0.27 + 0.54 *n* and ``VDD`` at y = 0.54 + 0.54 *n*
+um. Rows of the chip that abut those edges must carry the same supply at
+each height, or end short of the edge. Copies one above the other keep the
+rows' phase when their pitch is a multiple of 0.54 um.
+
+4.1 Array check
+---------------
+
+The own check ``array`` places four copies of the macro's GDS and LEF in a
+2 x 2 array in R0, at 226.8 um side by side and 432.0 um one above the
+other unless other pitches are given. It lays the chip's M8 and M9 grid
+over the array at 10.8 um, in the phase of the south-west copy's lowest
+``VSS`` and ``VDD`` straps, and the chip's rows in the phase of that copy's
+rails. Each copy is compared with the grid and the rows, not with its
+neighbours, since copies that share a column or a row always agree with
+each other. The net of each strap and rail is that of the LEF pin that
+matches its pin shape in the GDS, and each label must name the net of the
+pin under it. The conditions are listed below.
+
+=================== =========================================================
+Shapes              Condition
+=================== =========================================================
+M8 and M9 straps    A 1.6 um rectangle with pins of one supply, centred on a
+                    grid line of that supply, reaching both edges of the copy
+                    that its line crosses
+M1 and M2 rail pins On the west or east edge, at a height of a row of its
+                    supply, with pins of both supplies on each edge
+Pin shapes          Every M1, M2, M8 and M9 pin shape of the GDS is a supply
+                    pin of the LEF, and every such pin of the LEF is drawn
+Outline             No shape of any layer outside the copy's outline, and
+                    the LEF's size and the GDS's die area 224.640 x
+                    424.710 um
+LEF blockages       Every blockage covers the outline, and every metal layer
+                    drawn in the GDS is blocked
+=================== =========================================================
+
+The results on the GDS and LEF of run top-route-ae are given below. Every
+run counts 4 copies, 168 M9 straps, 316 M8 straps, 25,152 rail pins and
+13 blocked layers.
+
+=============== ======= ===================================================
+Pitch (um)      Verdict Failures
+=============== ======= ===================================================
+226.8 x 432.0   PASS    None
+232.2 x 432.0   FAIL    Each of the 84 M9 straps of the two east copies
+                        lies on a grid line of the other supply
+226.8 x 437.4   FAIL    Each of the 158 M8 straps of the two north copies
+                        lies on a grid line of the other supply
+=============== ======= ===================================================
+
+On run top-route-ad's GDS, whose M9 straps ended 0.261 um inside the south
+and north edges, the check failed at 226.8 x 432.0 um on every M9 strap,
+and with that run's LEF, which left the strip below y = 0.243 um open, on
+all 13 blockages as well.
+
+The check reads shapes and pins only. No DRC is run on the abutted copies,
+and the texture cache, the shader core and the chip's own cells are not
+placed.
 
 5. Clocks
 =========
@@ -218,10 +284,13 @@ The check is made on the chip's own clock arrival at the two pins.
 The chip balances the macro against the texture cache and the shader core
 on the clock arrival at the macro's registers. The earliest and latest
 rising arrivals at the flops, the tiles' flops included, are listed below
-in ps from the pin, as the clock tree paths of the early and the late
-Liberty views give them with 5% OCV (run top-route-ad). Every register of
-the macro takes the rising edge. The views also carry the falling edge's
-paths, which no register uses.
+in ps from the pin with 5% OCV (runs top-route-ad and top-route-ae, the
+same to 0.01 ps). They count from an ideal
+transition at the pin with no driving cell, as the clock tree paths of the
+early and the late Liberty views give them, so the chip's own driver and
+the transition that it gives the pin are added by the chip's timing. Every
+register of the macro takes the rising edge. The views also carry the
+falling edge's paths, which no register uses (section 12).
 
 ====== =========== =========== ============ ============
 Corner ``clk``     ``clk``     ``aclk``     ``aclk``
@@ -233,14 +302,38 @@ FF     256.1       333.9       269.0        317.1
 ====== =========== =========== ============ ============
 
 Inside the macro the insertion delay of either clock must be at most 595 ps
-from the pin to any flop at SS with OCV, and the skew within 100 ps.
-The own check ``clock_tree`` measured 522.2 ps of insertion for ``clk``
-and 537.9 ps for ``aclk`` at SS (the latest late arrival at a flop in
-flat timing), with 48.7 ps of skew, on the same run. The views' latest
-paths read 10.0 and 10.3 ps less. The check reads the SDC with its
-driving cell on the clock ports (``BUFx4_ASAP7_75t_L``), which the views
-leave out so that the chip's own driver counts; that is the likely cause
-of the difference, which was not measured on its own.
+from the pin to any flop at SS with OCV, and the skew within 100 ps
+(Matsu-TFU specification, section 7.2). The own check ``clock_tree``
+measures it from the pin in the same way, flat at SS, TT and FF, and fails
+if a rising clock tree path of the views differs from its own arrivals by
+more than 1 ps. In runs top-route-ad and top-route-ae those paths agree
+with it within 0.01 ps at every corner, and the insertion at SS is 512.2 ps for ``clk``
+and 527.6 ps for ``aclk``, with 48.7 ps of skew.
+
+The macro's SDC gives every input a ``BUFx4_ASAP7_75t_L`` as its driving
+cell, which the port budgets of section 6 assume. Read with that driver,
+the check gave 522.2 ps for ``clk`` and 537.9 ps for ``aclk`` at SS, 10.0
+and 10.4 ps above the views. The driver adds its own delay at the pin, and
+it slows the first buffer of each tree (``clk_trunk_entry`` and
+``aclk_entry``), whose input transition rises from about 2 ps to 18 ps at
+SS. Beyond those buffers the arrivals differ by 0.04 ps at most. Both sides
+carry the same 5% derates, which scale the driver's share as well. Without
+them the driver adds 8.2 ps to the earliest and 9.5 ps to the latest
+arrival of ``clk`` at SS. The arrival that the driver adds in run
+top-route-ad is listed below in ps, with the latest arrival divided between
+the two causes.
+
+====== ======== ======== ======== =============== =============
+Corner Clock    Earliest Latest   Latest, driver  Latest, entry
+                                  delay at pin    buffer
+====== ======== ======== ======== =============== =============
+SS     ``clk``  7.78     9.97     5.03            4.90
+SS     ``aclk`` 8.15     10.36    5.34            4.99
+TT     ``clk``  5.34     6.77     3.64            3.12
+TT     ``aclk`` 5.57     7.02     3.85            3.15
+FF     ``clk``  3.82     4.78     2.79            1.99
+FF     ``aclk`` 3.96     4.94     2.94            1.99
+====== ======== ======== ======== =============== =============
 
 6. Port timing
 ==============
@@ -392,21 +485,36 @@ enable of every gate.
 10.1 Power
 ----------
 
-The power at the bench's workload (``func`` mode, 889 ps) is given below.
-The sign-off run measured it at TT only. Run top-route-ad gave 183.6 mW
-in all (183.8 mW in run top-route-w, whose top's cells took 23.6 mW);
-the split below is that of run top-route-f (183.5 mW),
-whose top differs in placement and clock tree only. Each tile counts with the 10.02 mW
-of its own run (tile-route-b), and the activity comes from a simulation
-without cell delays, so glitch power is left out.
+The power at the bench's workload (``func`` mode, 889 ps) is given below
+for run top-route-ae with the tiles of run tile-route-i (the same figures
+as runs top-route-ad and tile-route-h). It was measured by
+the own check ``power_corners``. The bench's ``+test=workload`` run was
+simulated on the routed netlists of the top and of all sixteen tiles, and
+sta computed the power flat from its activity over the whole run
+(2,219.8 ns), with each level's parasitics and the libraries of the
+corner. Each tile therefore takes its own activity. The activity comes from
+a zero-delay simulation, so glitch power is left out. The current is the
+power over the corner's supply, and the leakage is that of the whole macro.
 
-====== ======= ============= ======== ========= =========== ======= =======
-Corner Supply  Total         Tiles    Top cells Top's clock Leakage Current
-====== ======= ============= ======== ========= =========== ======= =======
-SS     0.63 V  Not measured
-TT     0.70 V  183.5 mW      160.3 mW 23.2 mW   5.9 mW      0.05 mW 262 mA
-FF     0.77 V  Not measured
-====== ======= ============= ======== ========= =========== ======= =======
+====== ======= ======== ======== ========= =========== ======= ========
+Corner Supply  Total    Tiles    Top cells Top's clock Leakage Current
+====== ======= ======== ======== ========= =========== ======= ========
+SS     0.63 V  151.0 mW 131.6 mW 19.4 mW   4.5 mW      5.55 mW 240 mA
+TT     0.70 V  178.8 mW 155.4 mW 23.4 mW   5.6 mW      0.67 mW 256 mA
+FF     0.77 V  237.2 mW 206.7 mW 30.6 mW   7.5 mW      0.39 mW 308 mA
+====== ======= ======== ======== ========= =========== ======= ========
+
+The leakage is highest at SS because the kit characterizes that corner at
+100 C and FF at 0 C. The top's clock counts the cells of the top whose
+outputs all carry a clock.
+
+Sign-off measures TT only, and gave 183.6 mW for run top-route-ae. It
+counts each tile with the 10.02 mW of the tile's own run, whose activity
+is that of lane 0 of sample 0 (``g_lane[0].u_lane``), and its top's cells
+with 23.4 mW. Lane 0 takes 10.02 mW flat as well, but the other tiles take
+9.51 to 9.98 mW at TT, because the lanes of channels 1 to 3 do less work
+(a D32F sample's channels 1 to 3 return constants). The tiles thus sum to
+155.4 mW instead of 160.3 mW, and the macro to 178.8 mW.
 
 10.2 Supply drop
 ----------------
@@ -450,13 +558,20 @@ its workload run, and the sign-off goal holds it to 16 cycles at most.
 12. Not checked and open
 ========================
 
-The last sign-off run of the macro is that of run top-route-ad, from a
-clean build, which gave SIGNOFF PASS at both levels with every own check
-passing. The items below were open in it or were not checked at all.
+The run of record, top-route-ae, is release 1.1's clean build. It gave
+SIGNOFF PASS at both levels with every own check passing. The items below
+were open in it or were not checked at all.
 
-- The views' latest clock tree paths read about 10 ps below the own check
-  ``clock_tree``'s insertion at SS (section 5); the cause named there was
-  not measured on its own.
+- The falling-edge clock tree paths of ``clk`` in the views read up to
+  4.05 ps below flat timing at SS and TT (runs top-route-ad and
+  top-route-ae). The views'
+  session reads the top's parasitics again after the SDC but not the
+  tiles', and in that order OpenSTA times every tile flop up to 6.3 ps
+  early at SS against each file read once. The rising paths are set by
+  the top's flops and agree within 0.01 ps, and the own check
+  ``clock_tree`` records the falling edge without failing on it. The
+  views' other arcs through the tiles' flops were not compared on their
+  own.
 - The views give each input pin its load range (``clk`` 2.33 to 2.92 fF
   and ``aclk`` 2.52 to 3.11 fF in the SS views of run top-route-ad). A
   tool that reads only ``capacitance`` takes the most.
@@ -470,8 +585,12 @@ passing. The items below were open in it or were not checked at all.
 - The LEF carries no antenna figures for its pins, so the chip's antenna
   check cannot count the macro's side of a net.
 - No DRC was run on the macro abutted to the texture cache, the shader core
-  or another copy, and the meeting of the rails and straps across
-  neighbours was not checked.
-- Power at SS and FF, and electromigration in the M9 pins, were not
-  measured.
+  or another copy. The own check ``array`` places the straps and rail pins
+  of a 2 x 2 array against the chip's grid and rows and passes (section
+  4.1); it reads shapes only. The LEF does not block the cut layers.
+- Power comes from a zero-delay simulation, so glitch power is left out.
+  The pins that the simulation's activity does not reach (at most 0.6%
+  of a level's pins, listed by the check) take the timer's propagated
+  activity instead (section 10.1).
+- Electromigration in the M9 pins was not measured.
 - The stand-alone SDC files were read back in OpenSTA only.

@@ -497,6 +497,26 @@ Records of the runs that decided something are listed below the table.
      - 0
      - 22,599
      - 3,709
+   * - tile-route-i
+     - 25cd1b8, clean build (release 1.1)
+     - sign-off (SIGNOFF PASS), as tile-route-h
+     - 21.7
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 19,982
+     - 2,734
+   * - top-route-ae
+     - 25cd1b8, clean build; sign-off at 0ded9fe (release 1.1)
+     - sign-off (SIGNOFF PASS)
+     - 1.4
+     - 0
+     - 4.5
+     - 0
+     - 0
+     - 22,599
+     - 3,709
 
 Records:
 
@@ -521,3 +541,7 @@ Records:
 - matsu_tfu-closure-5.rst: the fifth closure pass, the clean builds of
   runs top-route-z to top-route-ad, the run of record being tile-route-h
   and top-route-ad.
+- matsu_tfu-closure-6.rst: the sixth closure pass, the route repair's own
+  check, the array check, power at every corner, the clock insertion
+  table, and the clean build of release 1.1 (runs tile-route-i and
+  top-route-ae).
