@@ -76,7 +76,10 @@ $(VIEWS_BUILD)/matsu_tfu_%.sdc: $(VIEWS_WORK)/sdc.hash
 # ----------------------------------------------------------------------------
 
 # views/matsu_tfu_pins.txt is the committed copy, which sign-off holds equal
-# to this one. Copy it over after a change of the layout.
+# to this one. Copy it over after a change of the layout. views/matsu_tfu.lef,
+# the macro's LEF as release 1.1 built it, is held the same way against
+# build/views/matsu_tfu.lef, so that a later build keeps release 1.1's
+# outline, pins and obstructions; it is not copied over.
 $(eval $(call views_stamp,pins,$(TOP_BUILD)/final.odb $(TOP_SCRIPTS)/pin_order.tcl))
 
 $(VIEWS_PINS): $(VIEWS_WORK)/pins.hash

@@ -42,6 +42,13 @@ lib  = { slow = "build/tfu_lane/tfu_lane_ss.lib", typical = "build/tfu_lane/tfu_
 committed = "views/matsu_tfu_pins.txt"
 built     = "build/views/matsu_tfu_pins.txt"
 
+# The macro's LEF of release 1.1, as flow/scripts/top_abstract.tcl wrote it
+# from that release's routed database: outline, pins and their shapes, and
+# the obstructions. Later builds must write it byte for byte.
+[[rebuilt]]
+committed = "views/matsu_tfu.lef"
+built     = "build/views/matsu_tfu.lef"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -80,8 +80,11 @@ for {set pass 0} {$pass < 8} {incr pass} {
             remove_buffers [get_cells $name]
         } elseif {$group ni {all free} && $offset < -$balance_limit} {
             lappend moved [format "%s %+.1f ps, buffer added" $group $offset]
+            # The tool numbers both names from one count, so that one buffer
+            # and another's net could take the same name, which Verilator
+            # refuses in the netlist.
             insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $group/CLK] \
-                -buffer_name clkbalance_$pass -net_name clkbalance_$pass
+                -buffer_name clkbalance_$pass -net_name clkbalance_net_$pass
         }
     }
     if {![llength $moved]} break

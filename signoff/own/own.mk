@@ -101,12 +101,16 @@ own-liberty-views:
 # Placed views
 # ----------------------------------------------------------------------------
 
+# OWN_PLACED_STAGE = 7_cts writes the views after the clock tree instead,
+# for the power of clock gating and tree changes.
+OWN_PLACED_STAGE ?= 6_place
+
 own-placed-views:
 	@mkdir -p $(OWN_BUILD)/placed
-	OWN_LEVEL=tfu_lane OWN_ODB=build/tfu_lane/6_place.odb OWN_OUT=$(OWN_BUILD)/placed OWN_THREADS=$(OWN_THREADS) \
+	OWN_LEVEL=tfu_lane OWN_ODB=build/tfu_lane/$(OWN_PLACED_STAGE).odb OWN_OUT=$(OWN_BUILD)/placed OWN_THREADS=$(OWN_THREADS) \
 	  timeout $(OWN_TIMEOUT) openroad -no_init -no_splash -exit $(OWN_SCRIPTS)/placed_views.tcl \
 	  > $(OWN_BUILD)/placed/tfu_lane.log 2>&1 || { tail -20 $(OWN_BUILD)/placed/tfu_lane.log; exit 1; }
-	OWN_LEVEL=matsu_tfu OWN_ODB=build/matsu_tfu/6_place.odb OWN_OUT=$(OWN_BUILD)/placed OWN_THREADS=$(OWN_THREADS) \
+	OWN_LEVEL=matsu_tfu OWN_ODB=build/matsu_tfu/$(OWN_PLACED_STAGE).odb OWN_OUT=$(OWN_BUILD)/placed OWN_THREADS=$(OWN_THREADS) \
 	  OWN_TILE_LIB=build/tfu_lane/tfu_lane_ss.lib \
 	  timeout $(OWN_TIMEOUT) openroad -no_init -no_splash -exit $(OWN_SCRIPTS)/placed_views.tcl \
 	  > $(OWN_BUILD)/placed/matsu_tfu.log 2>&1 || { tail -20 $(OWN_BUILD)/placed/matsu_tfu.log; exit 1; }

@@ -74,8 +74,7 @@ foreach tile $tiles {
 }
 
 # The top's clock network: every cell whose outputs all carry a clock
-set clock {0 0 0 0}
-foreach cell [leaf_children [sta::top_instance]] {
+proc drives_only_clocks {cell} {
     set drivers 0
     set clocked 0
     foreach pin [pin_list $cell] {
@@ -84,7 +83,12 @@ foreach cell [leaf_children [sta::top_instance]] {
             incr clocked [sta::is_clock $pin]
         }
     }
-    if {$drivers && $drivers == $clocked} {
+    return [expr {$drivers && $drivers == $clocked}]
+}
+
+set clock {0 0 0 0}
+foreach cell [leaf_children [sta::top_instance]] {
+    if {[drives_only_clocks $cell]} {
         set clock [lmap sum $clock part [sta::instance_power $cell $scene] {expr {$sum + $part}}]
     }
 }
