@@ -154,10 +154,28 @@ module sample_slice (
   // Lane operand registers (cycle 2)
   // ==========================================================================
 
+  // A D32F sample's channels 1 to 3 take no texel bit: the lane gives them
+  // 0, 0 and 1.0 whatever the texels are. Channels 1 and 2 take no weight
+  // either, since their texels are zero, and only channel 0 compares depth,
+  // in a D32F sample with compare set. A field that a lane's sample does not
+  // use keeps its last value, so its flops, the pins and the lane's own logic
+  // behind them are still.
+  logic depth_format;
+  logic depth_compare_load;
+
+  assign depth_format       = format == 2'd3;
+  assign depth_compare_load = depth_format && compare;
+
   for (genvar channel = 0; channel < 4; channel++) begin : g_lane
     logic [127:0] selected;
     logic         operand_clk;
-    logic [248:0] operand;
+    logic         texel_clk;
+    logic         weight_clk;
+    logic         depth_clk;
+    logic [20:0]  operand;
+    logic [127:0] texel_operand;
+    logic [67:0]  weight_operand;
+    logic [31:0]  depth_operand;
 
     // channel select
     for (genvar slot = 0; slot < 4; slot++) begin : g_slot
@@ -181,19 +199,66 @@ module sample_slice (
       .gated_clk   (operand_clk)
     );
 
+    if (channel == 0) begin : g_all_fields
+      assign texel_clk  = operand_clk;
+      assign weight_clk = operand_clk;
+
+      clock_gate u_depth_gate (
+        .clk         (clk),
+        .enable      ((valid & depth_compare_load) | !rst_stage2_n),
+        .test_enable (scan_en),
+        .gated_clk   (depth_clk)
+      );
+    end else begin : g_colour_fields
+      clock_gate u_texel_gate (
+        .clk         (clk),
+        .enable      ((valid & !depth_format) | !rst_stage2_n),
+        .test_enable (scan_en),
+        .gated_clk   (texel_clk)
+      );
+
+      // Channel 3 of a D32F sample sums 1.0 under the weights, so it keeps
+      // taking them.
+      if (channel == 3) begin : g_weights
+        assign weight_clk = operand_clk;
+      end else begin : g_no_weights
+        assign weight_clk = texel_clk;
+      end
+
+      // Loaded in reset only
+      clock_gate u_depth_gate (
+        .clk         (clk),
+        .enable      (!rst_stage2_n),
+        .test_enable (scan_en),
+        .gated_clk   (depth_clk)
+      );
+    end
+
     // One register per lane sits beside its tile and drives the pins with no
     // logic between.
     always_ff @(posedge operand_clk) begin
-      operand <= {use_footprint, level, last, selected,
-                  weight3, weight2, weight1, weight0,
-                  blend_frac, depth_ref,
+      operand <= {use_footprint, level, last, blend_frac,
                   format, trilinear, compare, compare_func, entry_probes};
     end
 
-    assign {op_use[channel], op_level[channel], op_last[channel], op_texel[channel],
-            op_weight[channel], op_lod_frac[channel], op_depth_ref[channel],
+    always_ff @(posedge texel_clk) begin
+      texel_operand <= selected;
+    end
+
+    always_ff @(posedge weight_clk) begin
+      weight_operand <= {weight3, weight2, weight1, weight0};
+    end
+
+    always_ff @(posedge depth_clk) begin
+      depth_operand <= depth_ref;
+    end
+
+    assign {op_use[channel], op_level[channel], op_last[channel], op_lod_frac[channel],
             op_format[channel], op_trilinear[channel], op_compare[channel],
             op_compare_func[channel], op_probes[channel]} = operand;
+    assign op_texel[channel]     = texel_operand;
+    assign op_weight[channel]    = weight_operand;
+    assign op_depth_ref[channel] = depth_operand;
   end
 
 endmodule
