@@ -19,6 +19,7 @@ module mip_blend (
   input  logic [1:0]  class_6,
   input  logic        valid_7,
   input  logic [32:0] sum_7,
+  input  logic        valid_8,
   output logic        makes_term_8,
   output logic [7:0]  term_exponent_8,
   output logic [32:0] term_9,
@@ -246,10 +247,33 @@ module mip_blend (
   logic [1:0]  term_class_8;
   logic [32:0] blended;
 
-  always_ff @(posedge clock_8) begin
+  // A footprint that makes no term (level 0 of a trilinear sample, or one
+  // that the lane does not use) leaves the product rows and the term as they
+  // were: the accumulator adds zero in place of a term that is not made.
+  logic rows_clock;
+  logic term_clock;
+
+  clock_gate rows_gate (
+    .clk         (clk),
+    .enable      ((valid_7 && makes_term_7) || reset),
+    .test_enable (scan_en),
+    .gated_clk   (rows_clock)
+  );
+
+  clock_gate term_gate (
+    .clk         (clk),
+    .enable      ((valid_8 && makes_term_8) || reset),
+    .test_enable (scan_en),
+    .gated_clk   (term_clock)
+  );
+
+  always_ff @(posedge rows_clock) begin
     for (int row = 0; row < EARLY_ROWS; row++) begin
       rows_8[row] <= g_level[EARLY_LEVELS-1].rows_out[row];
     end
+  end
+
+  always_ff @(posedge clock_8) begin
     makes_term_8    <= makes_term_7;
     term_exponent_8 <= term_exponent_7;
     term_class_8    <= term_class_7;
@@ -258,8 +282,11 @@ module mip_blend (
   // T = P >> 8, the low bits of P feeding only the carry
   assign blended = 33'((g_level[LEVELS-1].rows_out[0] + g_level[LEVELS-1].rows_out[1]) >> 8);
 
+  always_ff @(posedge term_clock) begin
+    term_9 <= blended;
+  end
+
   always_ff @(posedge clock_9) begin
-    term_9       <= blended;
     term_class_9 <= term_class_8;
   end
 

@@ -245,6 +245,7 @@ module tfu_lane (
     .class_6         (class_6),
     .valid_7         (valid[7]),
     .sum_7           (sum_7),
+    .valid_8         (valid[8]),
     .makes_term_8    (makes_term_8),
     .term_exponent_8 (term_exponent_8),
     .term_9          (term_9),

@@ -67,10 +67,16 @@ module unpack (
     assign half_exponent   = word[14:10];
     assign single_exponent = word[30:23];
 
+    // The compare sees the texel only in compare mode, so that its logic is
+    // still while colour and float texels pass.
+    logic [31:0] compared;
+
+    assign compared = word & {32{compare_mode}};
+
     depth_compare compare_unit (
       .compare_func (compare_func),
       .reference    (depth_ref),
-      .depth        (word),
+      .depth        (compared),
       .pass         (pass[k])
     );
 
