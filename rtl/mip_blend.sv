@@ -84,7 +84,10 @@ module mip_blend (
   // A zero base weight stands for S0 = 0, and a bilinear sum passes the
   // multiplier as 256 x S
   assign base_weight   = blend_6 && held ? 9'd256 - {1'b0, lod_6} : 9'd0;
-  assign level_weight  = blend_6 ? {1'b0, lod_6} : 9'd256;
+  // A plain footprint's sum passes the blend by its own register, and a
+  // held one makes no term, so neither weights the multiplier: its rows stay
+  // zero.
+  assign level_weight  = blend_6 ? {1'b0, lod_6} : 9'd0;
   assign term_exponent = blend_6 && difference[8] ? base_exponent : exponent_6;
   assign term_class    = blend_6 ? base_class | (lod_6 != 8'd0 ? class_6 : FINITE) : class_6;
 
@@ -116,6 +119,8 @@ module mip_blend (
   // ===========================================================================
 
   logic       hold_7;
+  logic       blend_7;
+  logic       plain_7;
   logic       makes_term_7;
   logic [5:0] base_shift_7;
   logic [5:0] level_shift_7;
@@ -126,6 +131,8 @@ module mip_blend (
 
   always_ff @(posedge clock_7) begin
     hold_7          <= hold_6;
+    blend_7         <= blend_6;
+    plain_7         <= plain_6;
     makes_term_7    <= blend_6 || plain_6;
     base_shift_7    <= base_shift;
     level_shift_7   <= level_shift;
@@ -247,18 +254,34 @@ module mip_blend (
   logic [1:0]  term_class_8;
   logic [32:0] blended;
 
-  // A footprint that makes no term (level 0 of a trilinear sample, or one
-  // that the lane does not use) leaves the product rows and the term as they
-  // were: the accumulator adds zero in place of a term that is not made.
-  logic rows_clock;
-  logic term_clock;
+  // Only a blend takes the product rows. A plain footprint's term is its
+  // sum, 256 S >> 8, which it takes from a register of its own. A footprint
+  // that makes no term (level 0 of a trilinear sample, or one that the lane
+  // does not use) leaves the term as it was: the accumulator adds zero in
+  // place of a term that is not made.
+  logic        rows_clock;
+  logic        plain_clock;
+  logic        term_clock;
+  logic        plain_8;
+  logic [32:0] plain_sum_8;
 
   clock_gate rows_gate (
     .clk         (clk),
-    .enable      ((valid_7 && makes_term_7) || reset),
+    .enable      ((valid_7 && blend_7) || reset),
     .test_enable (scan_en),
     .gated_clk   (rows_clock)
   );
+
+  clock_gate plain_gate (
+    .clk         (clk),
+    .enable      ((valid_7 && plain_7) || reset),
+    .test_enable (scan_en),
+    .gated_clk   (plain_clock)
+  );
+
+  always_ff @(posedge plain_clock) begin
+    plain_sum_8 <= sum_7;
+  end
 
   clock_gate term_gate (
     .clk         (clk),
@@ -275,6 +298,7 @@ module mip_blend (
 
   always_ff @(posedge clock_8) begin
     makes_term_8    <= makes_term_7;
+    plain_8         <= plain_7;
     term_exponent_8 <= term_exponent_7;
     term_class_8    <= term_class_7;
   end
@@ -283,7 +307,7 @@ module mip_blend (
   assign blended = 33'((g_level[LEVELS-1].rows_out[0] + g_level[LEVELS-1].rows_out[1]) >> 8);
 
   always_ff @(posedge term_clock) begin
-    term_9 <= blended;
+    term_9 <= plain_8 ? plain_sum_8 : blended;
   end
 
   always_ff @(posedge clock_9) begin
