@@ -123,3 +123,92 @@ Where the split points:
   every format.
 - The clock network (17%) is already gated per stage by the valid bits;
   at the workload's full rate those gates are mostly open.
+
+On the routed databases of the same runs, with the flow's extracted
+parasitics of both levels in place of the estimates, ``power_corners``
+gave 151.03, 178.82 and 237.21 mW, release 1.1's figures to the
+hundredth, and the split moved by less than 0.7 mW in any group (weighted
+sum 56.98, blend 30.48, tile clock network 29.51, unpack 14.79, top slices
+14.72 mW).
+
+2. Changes, each judged on its own netlist
+==========================================
+
+Each change was simulated again on its own netlists over the same
+workload, since a new enable or clock gate has no activity in release
+1.1's simulation, and judged after the clock tree (``7_cts.odb``, views
+with estimated parasitics), where the new clock gates have their tree.
+The runs' power is at TT in mW. The tile's netlist is one for all sixteen
+tiles and its ports did not change, so the tile changes were judged with
+the top of run top-cts-ag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Runs judged
+     - Macro
+     - Tiles
+     - Top
+     - Groups that moved
+   * - 0ded9fe
+     - Release 1.1
+     - tile-route-j, top-route-af (after the tree)
+     - 179.09
+     - 155.66
+     - 23.45
+     -
+   * - 98d37f8
+     - Slice operand fields behind their own clock gates: a D32F
+       sample's channels 1 to 3 keep their texels, 1 and 2 their
+       weights; the depth reference loads for channel 0 of a D32F
+       compare only
+     - tile-route-j, top-cts-ag
+     - 168.16
+     - 147.45
+     - 20.71
+     - channels 1 to 3 of the tiles, slice flops
+   * - 9cc2f21
+     - Blend rows and term load only for a footprint that makes a term;
+       the depth compares see the texels only in compare mode
+     - tile-cts-k, top-cts-ag
+     - 162.71
+     - 141.91
+     - 20.80
+     - blend 30.28 to 25.58, unpack logic 8.32 to 5.40
+   * - e917a1a
+     - A bilinear footprint's term passes the blend in its own register;
+       the multiplier's level weight is zero unless the footprint blends
+     - tile-route-l, top-cts-ag
+     - 159.87
+     - 139.14
+     - 20.73
+     - blend 25.58 to 23.64
+
+After the three changes the estimate is 159.87 mW at TT, 10.7% below
+release 1.1's 179.09 mW on the same footing, and 10.6% below its routed
+178.82 mW. SS and FF went from 151.15 and 236.99 mW to 136.02 and
+211.55 mW. The weighted sum went from 56.98 to 51.43 mW, the tile clock
+network from 30.20 to 28.81 mW, and leakage rose from 0.645 to
+0.698 mW.
+
+Costs and side effects read on those runs:
+
+- Tile (run tile-route-l against tile-route-j): 20,168 cells and
+  2,746.9 um2 against 19,982 and 2,733.9 um2; setup +20.7 ps at SS and
+  hold +5.7 ps at FF after routing, against +25.4 and +2.9 ps.
+- Top (run top-cts-ag against top-route-af after the tree): the new
+  gated branches raised the west strip's mean clock arrival, the tiles
+  were padded to it (7 pads, their spread at SS 28.4 ps against 7.2 ps),
+  and hold repair left 23,930 cells and 3,877.5 um2 against 22,598 and
+  3,709.1 um2. The top's other cells (port and repair buffers) rose from
+  2.95 to 3.17 mW. Setup after the tree was -29.7 ps against -30.7 ps.
+- The blend's remaining 23.6 mW is mostly the alignment shifter and Booth
+  selects, which still follow the weighted sum's output every cycle; they
+  were not isolated, since that puts a gate on the path from the sum's
+  register to the blend's rows.
+- A candidate tile build (run tile-route-k, before commit 8c31395) gave
+  a balance buffer the name of another's net, and Verilator refused the
+  netlist; the flow's names were made distinct in commit 8c31395 and the
+  tile's clock tree was run again (tile-cts-k).
