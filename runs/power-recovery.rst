@@ -212,3 +212,36 @@ Costs and side effects read on those runs:
   a balance buffer the name of another's net, and Verilator refused the
   netlist; the flow's names were made distinct in commit 8c31395 and the
   tile's clock tree was run again (tile-cts-k).
+
+3. First build of release 1.2 (commit e917a1a)
+==============================================
+
+``make signoff`` ran in a fresh clone of commit e917a1a with an empty
+build folder, at the default thread counts, from 20:46.
+
+- The tile (run tile-route-m) came out as run tile-route-l: setup
+  +20.7 ps at SS and hold +5.7 ps at FF after routing, 20,168 cells. Its
+  sign-off gave ``SIGNOFF FAIL tfu_lane: 24 passed; failed: electrical``:
+
+  ::
+
+      fail slew/func/FF: 3 pins over; worst _31332_/A 0.3203 ns (at most 0.32), _31230_/A1 0.3201 ns (at most 0.32)
+
+  The three pins are loads of ``net624``, a net of 48 loads behind the
+  placement's buffer ``place624``; the global-route estimate had it under
+  the FF library's 320 ps limit, and its routed wires took it 0.3 ps
+  over. The tile's ``repair_design`` after global routing now keeps slews
+  10% below their limits (``flow/scripts/tile_grt.tcl``).
+- The top (run top-grt-ah) stopped at global routing with 13 of overflow
+  (the flow allows none), the bottleneck on M5 at (140.8, 208.1) um, in
+  the channel between tiles 7 and 8 where the control's fence stands; the
+  guides there are mostly the control's own nets, as in run top-route-af,
+  whose global route had none. The reset net from
+  ``u_control/rst_stage1_n`` to the tiles lost its route to tile 8's pin,
+  which gave the worst setup estimate (-444.0 ps). After the tree the top
+  had 23,872 cells against 22,598 in run top-route-af. 3,187 of its hold
+  buffers sit on scan paths (2,429 in run top-route-af): the chains are
+  stitched by place, and the slices' new gated branches put more of their
+  links between flops of different branches.
+- Nothing after the top's global route ran; the top's sign-off and the
+  own checks failed for want of its database. Release 1.2 was not made.

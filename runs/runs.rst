@@ -517,6 +517,76 @@ Records of the runs that decided something are listed below the table.
      - 0
      - 22,599
      - 3,709
+   * - tile-route-j
+     - 0ded9fe, rebuilt (release 1.1)
+     - route, as tile-route-i
+     - 25.4
+     - 0
+     - 2.9
+     - 0
+     - 0
+     - 19,982
+     - 2,734
+   * - top-route-af
+     - 0ded9fe, rebuilt (release 1.1)
+     - final, as top-route-ae
+     - 1.4
+     - 0
+     - 4.5
+     - 0
+     - 0
+     - 22,599
+     - 3,709
+   * - top-cts-ag
+     - 98d37f8 (slice operand gates), tile-route-j's views
+     - clock tree
+     - -29.7
+     - -176.9
+     - 4.0
+     - 
+     - 
+     - 23,930
+     - 3,878
+   * - tile-cts-k
+     - 9cc2f21 with 8c31395's tile_cts.tcl
+     - clock tree
+     - 1.6
+     - 0
+     - 9.3
+     - 
+     - 
+     - 20,100
+     - 2,733
+   * - tile-route-l
+     - e917a1a (blend bypass)
+     - route
+     - 20.7
+     - 0
+     - 5.7
+     - 0
+     - 0
+     - 20,168
+     - 2,747
+   * - tile-route-m
+     - e917a1a, make signoff
+     - sign-off (SIGNOFF FAIL: electrical, 3 pins at 320.3 ps at FF)
+     - 20.7
+     - 0
+     - 5.7
+     - 0
+     - 0
+     - 20,168
+     - 2,747
+   * - top-grt-ah
+     - e917a1a, make signoff, tile-route-m's views
+     - global route (stopped: 13 of overflow)
+     - -444.0
+     - -4,703.3
+     - 3.2
+     - 13
+     - 
+     - 23,872
+     - 3,872
 
 Records:
 
@@ -545,3 +615,7 @@ Records:
   check, the array check, power at every corner, the clock insertion
   table, and the clean build of release 1.1 (runs tile-route-i and
   top-route-ae).
+- power-recovery.rst: the power split of release 1.1 (runs tile-route-j
+  and top-route-af), the three changes judged after the clock tree (runs
+  top-cts-ag, tile-cts-k and tile-route-l), and the first build of
+  release 1.2 (runs tile-route-m and top-grt-ah).

@@ -31,7 +31,10 @@ report_stage grt_raw
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-repair_design
+# Slews are repaired 10% below their limits: the routed wires of a net
+# with 48 loads (place624 in run tile-route-m) took it from just under the
+# FF library's 320 ps on this estimate to 320.3 ps at sign-off.
+repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::tile_reports/grt_congestion_design.rpt
@@ -41,7 +44,7 @@ global_route -end_incremental -congestion_report_file $::tile_reports/grt_conges
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 10
-repair_design
+repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::tile_reports/grt_congestion_timing.rpt
