@@ -416,7 +416,10 @@ not started when release 1.1 was built.
        placement on old activity read no saving.
      - Each candidate's netlist is simulated again over the same window,
        and clock ideas are judged after the clock tree.
-     - Open: the power recovery of release 1.2 has not started.
+     - The three changes of the power recovery were each simulated on
+       their own netlists and judged after the clock tree (runs
+       top-cts-ag, tile-cts-k and tile-route-l, ``runs/power-recovery.rst``,
+       section 2); the new gates' activity is in each figure.
    * - H5
      - A missed power goal in the pending list makes the top SIGNOFF OPEN
        and ``--release`` fails, so release 1.2 could only go out unsigned
@@ -424,4 +427,6 @@ not started when release 1.1 was built.
      - The 10% is the power recovery's own aim, outside any bounded goal
        of sign-off; a release is tagged only from SIGNOFF PASS, and a miss
        is reported with its best figure and attempts.
-     - Open: the power recovery of release 1.2 has not started.
+     - Open: release 1.2's first build did not sign off
+       (``runs/power-recovery.rst``, section 3), so no release carries
+       the recovery yet; release 1.1 stays the hand-off of record.
