@@ -5,6 +5,9 @@
 TILE_BUILD       ?= build/tfu_lane
 TILE_THREADS     ?= 8
 TILE_UTILIZATION ?= 58
+# The tile's outline width in um, release 1.1's, which holds the macro's
+# outline (tile_floorplan.tcl); empty sizes it by TILE_UTILIZATION alone
+TILE_WIDTH       ?= 194.4
 
 TILE_CONFIG  := flow/tfu_lane/config.mk
 TILE_SDC     := constraints/tfu_lane.sdc
@@ -20,7 +23,7 @@ TILE_RTL_FILES := $(shell env -u MAKEFLAGS -u MAKELEVEL make -s --no-print-direc
                     $(if $(TILE_RTL),TILE_RTL='$(TILE_RTL)') --eval 'tile-rtl: ; @echo $$(VERILOG_FILES)' tile-rtl)
 
 TILE_ENV = FLOW_HOME=$(FLOW_HOME) TILE_BUILD=$(abspath $(TILE_BUILD)) THREADS=$(TILE_THREADS) \
-           TILE_SDC=$(abspath $(TILE_SDC)) TILE_UTILIZATION=$(TILE_UTILIZATION)
+           TILE_SDC=$(abspath $(TILE_SDC)) TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_WIDTH=$(TILE_WIDTH)
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -58,7 +61,7 @@ $(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/synth.hash
 
 TILE_COMMON = $(TILE_SCRIPTS)/tile_load.tcl $(TILE_SCRIPTS)/tile_checks.tcl
 
-$(eval $(call stage_stamp,tile,floorplan,$(TILE_BUILD)/1_synth.v $(TILE_SCRIPTS)/tile_floorplan.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_UTILIZATION)))
+$(eval $(call stage_stamp,tile,floorplan,$(TILE_BUILD)/1_synth.v $(TILE_SCRIPTS)/tile_floorplan.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_UTILIZATION) $(TILE_WIDTH)))
 
 $(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/floorplan.hash
 	$(call stage_run,tile,2_floorplan,$(call tile_openroad,tile_floorplan.tcl))

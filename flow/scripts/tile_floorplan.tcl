@@ -54,6 +54,22 @@ set core_height [expr {($rows - 2) * $row_height}]
 set core_width  [expr {$cell_area / $utilization / $core_height}]
 set core_width  [expr {int(ceil($core_width / $site_width)) * $site_width}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
+
+# TILE_WIDTH (um) holds the outline at a given width, since the top's
+# outline follows the tile's: release 1.1's 194.4 um keeps the macro at
+# 224.64 um. The cells must then fit at TILE_UTILIZATION plus 6 points
+# at most, or the stage stops.
+if {[info exists ::env(TILE_WIDTH)] && $::env(TILE_WIDTH) ne ""} {
+    set die_width  [expr {round($::env(TILE_WIDTH) * $micron)}]
+    set core_width [expr {$die_width - 2 * $margin_x}]
+    if {$core_width % $site_width} {
+        error "TILE_WIDTH $::env(TILE_WIDTH) um leaves a core that is no whole number of sites"
+    }
+    set held [expr {100.0 * $cell_area / (double($core_width) * $core_height)}]
+    if {$held > $::env(TILE_UTILIZATION) + 6} {
+        error [format "cells fill %.1f%% of a %s um wide tile, over %s%% + 6" $held $::env(TILE_WIDTH) $::env(TILE_UTILIZATION)]
+    }
+}
 set die_height  [expr {$rows * $row_height}]
 
 proc um {dbu} {

@@ -31,10 +31,11 @@ report_stage grt_raw
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# Slews are repaired 10% below their limits: the routed wires of a net
-# with 48 loads (place624 in run tile-route-m) took it from just under the
-# FF library's 320 ps on this estimate to 320.3 ps at sign-off.
-repair_design -slew_margin 10
+# Slews are repaired 25% below their limits. On this estimate a load of a
+# net with 47 loads (place624 in run tile-route-m) had 267 ps at FF, 88 ps
+# of wire from its driver, and 320.3 ps at sign-off against the FF
+# library's 320 ps; a 10% margin repaired nothing (run tile-route-n).
+repair_design -slew_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::tile_reports/grt_congestion_design.rpt
@@ -44,7 +45,7 @@ global_route -end_incremental -congestion_report_file $::tile_reports/grt_conges
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 10
-repair_design -slew_margin 10
+repair_design -slew_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::tile_reports/grt_congestion_timing.rpt

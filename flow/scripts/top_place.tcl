@@ -123,8 +123,33 @@ if {$stage eq "gpl"} {
     # western half of its slab and back up the eastern half, so that both of
     # its ends lie near its ports on the north edge. SDFHx1 has only QN, so
     # the data inverts at every flop of a chain.
+    #
+    # Within a half, the chain takes the flops of one clock net (one clock
+    # gate's branch) in a run before the next, the runs in order of their
+    # mean height. A link from one QN straight into the next SI needs hold
+    # buffers wherever the launching flop's clock comes later than the
+    # capturing one's, which is likeliest between branches: taken by height
+    # alone, the slices' operand fields, each behind a gate of its own,
+    # alternated, and 3,187 hold buffers stood on scan paths (run
+    # top-grt-ah).
 
     set chain_limit 1200
+
+    # Flops {x y inst} in runs of one clock net, the runs and the flops in
+    # each by height in the given direction
+    proc branch_runs {members direction} {
+        set runs [dict create]
+        foreach member $members {
+            dict lappend runs [[[lindex $member 2] findITerm CLK] getNet] $member
+        }
+        set keyed {}
+        dict for {net flops} $runs {
+            set sum 0
+            foreach flop $flops { incr sum [lindex $flop 1] }
+            lappend keyed [list [expr {$sum / [llength $flops]}] [lsort -integer $direction -index 1 $flops]]
+        }
+        return [concat {*}[lmap run [lsort -integer $direction -index 0 $keyed] {lindex $run 1}]]
+    }
     set flops [dict create]
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -149,8 +174,8 @@ if {$stage eq "gpl"} {
         for {set chain 0} {$chain < $count} {incr chain} {
             set slab [lrange $members [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
             set half [expr {[llength $slab] / 2}]
-            set down [lsort -integer -decreasing -index 1 [lrange $slab 0 [expr {$half - 1}]]]
-            set up   [lsort -integer -increasing -index 1 [lrange $slab $half end]]
+            set down [branch_runs [lrange $slab 0 [expr {$half - 1}]] -decreasing]
+            set up   [branch_runs [lrange $slab $half end] -increasing]
             set order [lmap entry [concat $down $up] {lindex $entry 2}]
             stitch_chain [expr {$first + $chain}] $order
             puts $stream [format "%-6d %-5s %6d" [expr {$first + $chain}] $clock [llength $order]]
