@@ -245,3 +245,48 @@ build folder, at the default thread counts, from 20:46.
   links between flops of different branches.
 - Nothing after the top's global route ran; the top's sign-off and the
   own checks failed for want of its database. Release 1.2 was not made.
+
+4. Repairs after the first build
+================================
+
+Each repair below was run from the stage that it changed, in folders of
+their own, with the top built to global routing on the tile's new views.
+
+- Run tile-route-n, with a 10% slew margin at the tile's global route:
+  no cell changed. On the global-route estimate the worst load of
+  ``net624`` had 267 ps at FF, under the margin's 288 ps, with 88 ps of
+  wire from its driver; routed, sign-off read 320.3 ps. Its top (run
+  top-grt-ai) came out as run top-grt-ah.
+- The tile had grown: ``tile_floorplan.tcl`` sized it from its cell area
+  at 58% utilization, and the changes' 186 cells more made it 195.102 um
+  wide against release 1.1's 194.4 um. The top's outline follows the
+  tile's width, so that build would have widened the macro by 0.7 um and
+  failed the ``rebuilt`` check of the macro's LEF. The tile's width is now
+  held at 194.4 um (``TILE_WIDTH`` in ``flow/flow.mk``), which the cells
+  fill to 62.0%.
+- Run top-grt-aj stitched the top's scan chains in runs of one clock net
+  (one clock gate's branch): the hold buffers straight on SI pins fell
+  from 792 to 104 and the top had 23,172 cells after the tree against
+  23,872, but global routing still left 16 of overflow at the same
+  bottleneck as run top-grt-ah.
+- Run tile-route-o (width held, slew margin 25%): setup +16.2 ps and hold
+  +3.8 ps after routing, 20,137 cells. ``signoff run signoff/tfu_lane.toml
+  --only electrical,slack,routing`` on it: ``PASS electrical 13 of 13``,
+  ``PASS slack 30 of 30`` (setup +10.8 ps, hold +7.1 ps), ``PASS routing
+  6 of 6``. The tile's full sign-off was not run on it.
+- Run top-grt-ak, on run tile-route-o's views with the chains by clock
+  branch: 1 of overflow on M3 at about (140.2, 207.5) um, again in the
+  control's channel between tiles 7 and 8; setup -75.5 ps on the global
+  route estimate, and hold -6.9 ps at FF after the tree, where one tile's
+  clock pin arrived at 491.3 ps against 517.0 to 521.8 ps for the others
+  (30.5 ps of spread at SS, against 7.2 ps in run top-route-af). Its
+  detailed routing was not run.
+
+Open for release 1.2: the control channel's congestion at global routing
+(13 to 16 of overflow with the wide tile, 1 with the tile held at
+194.4 um) and the tiles' clock spread that the new gated branches bring
+through the tree's padding (``top_cts.tcl`` pads a tile 8 ps or more
+short by 20 ps steps). Neither was looked at further in this pass: no
+congestion map or layout picture of run top-grt-ak was read. Once the top
+routes, ``make signoff`` from a clean checkout decides release 1.2; the
+power figures of section 2 are estimates after the clock tree until then.

@@ -543,8 +543,8 @@ Records of the runs that decided something are listed below the table.
      - -29.7
      - -176.9
      - 4.0
-     - 
-     - 
+     -
+     -
      - 23,930
      - 3,878
    * - tile-cts-k
@@ -553,8 +553,8 @@ Records of the runs that decided something are listed below the table.
      - 1.6
      - 0
      - 9.3
-     - 
-     - 
+     -
+     -
      - 20,100
      - 2,733
    * - tile-route-l
@@ -584,9 +584,59 @@ Records of the runs that decided something are listed below the table.
      - -4,703.3
      - 3.2
      - 13
-     - 
+     -
      - 23,872
      - 3,872
+   * - tile-route-n
+     - 1870b00 (slew margin 10%)
+     - route, as tile-route-m (195.102 um wide)
+     - 20.7
+     - 0
+     - 5.7
+     - 0
+     - 0
+     - 20,168
+     - 2,747
+   * - top-grt-ai
+     - 1870b00, tile-route-n's views
+     - global route (stopped: 13 of overflow), as top-grt-ah
+     - -444.0
+     - -4,703.3
+     - 3.2
+     - 13
+     -
+     - 23,872
+     - 3,872
+   * - top-grt-aj
+     - 1870b00 and chains by clock branch, tile-route-n's views
+     - global route (stopped: 16 of overflow)
+     - -347.4
+     - -2,959.8
+     - -4.8
+     - 16
+     -
+     - 23,172
+     - 3,801
+   * - tile-route-o
+     - 0d305ed (width 194.4 um, slew margin 25%)
+     - route; sign-off's electrical, slack and routing pass
+     - 16.2
+     - 0
+     - 3.8
+     - 0
+     - 0
+     - 20,137
+     - 2,745
+   * - top-grt-ak
+     - 0d305ed, tile-route-o's views
+     - global route (stopped: 1 of overflow)
+     - -75.5
+     - -1,730.1
+     - 3.9
+     - 1
+     -
+     - 23,182
+     - 3,800
 
 Records:
 
@@ -617,5 +667,6 @@ Records:
   top-route-ae).
 - power-recovery.rst: the power split of release 1.1 (runs tile-route-j
   and top-route-af), the three changes judged after the clock tree (runs
-  top-cts-ag, tile-cts-k and tile-route-l), and the first build of
-  release 1.2 (runs tile-route-m and top-grt-ah).
+  top-cts-ag, tile-cts-k and tile-route-l), the first build of release
+  1.2 (runs tile-route-m and top-grt-ah) and the repairs after it (runs
+  tile-route-n to top-grt-ak).
