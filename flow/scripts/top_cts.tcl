@@ -498,15 +498,28 @@ foreach net $balanced {
         foreach group [lindex $unit 1] { lappend strip_arrivals [late $group] }
     }
 }
+# Every tile takes the same number of pads, the nearest to the tiles' mean
+# shortfall at about 17 ps a pad, so that their spread stays that of the
+# tree. Padded one by one to within 8 ps, tiles 8.6 to 11.1 ps short took a
+# pad each and one tile a little less short took none: their registers
+# spread over 30.0 ps at SS (run top-grt-ak), against 7.2 ps before.
 set tile_goal [expr {[mean $strip_arrivals] + $trunk_gain}]
 set before $pad_count
+set shortfalls {}
 for {set lane 0} {$lane < 16} {incr lane} {
     set pin [[lindex $tiles $lane] getName]/clk
-    while {[set short [expr {$tile_goal - [arrival $pin ss] - [tile_latency ss]}]] >= 8.0} {
-        puts [format "balance: %-40s %6.1f ps short" $pin $short]
-        pads [list $pin] $short
+    lappend shortfalls [expr {$tile_goal - [arrival $pin ss] - [tile_latency ss]}]
+}
+set tile_pads [expr {max(0, int(round([mean $shortfalls] / 17.0)))}]
+puts [format "balance: tiles %.1f to %.1f ps short, mean %.1f ps, %d pads each" \
+    [tcl::mathfunc::min {*}$shortfalls] [tcl::mathfunc::max {*}$shortfalls] [mean $shortfalls] $tile_pads]
+for {set lane 0} {$lane < 16} {incr lane} {
+    set pin [[lindex $tiles $lane] getName]/clk
+    for {set i 0} {$i < $tile_pads} {incr i} {
+        pad [list $pin]
     }
 }
+estimate_parasitics -placement
 puts [format "balance: tiles to %.1f ps, %d pads" $tile_goal [expr {$pad_count - $before}]]
 puts "balance: $pad_count pads"
 
