@@ -282,11 +282,25 @@ their own, with the top built to global routing on the tile's new views.
   (30.5 ps of spread at SS, against 7.2 ps in run top-route-af). Its
   detailed routing was not run.
 
+- Run top-grt-al, run top-grt-ak with every tile padded alike (one pad
+  each, for shortfalls of 3.9 to 11.1 ps, mean 9.2 ps): the tiles'
+  registers spread over 8.1 ps at SS, against 30.0 ps. Nothing else moved:
+  23,184 cells, hold -6.9 ps at FF after the tree, and the same 1 of
+  overflow. The router's log names the net that lost its route: the reset
+  from ``u_control`` to tile 8's ``rst_n`` pin (M5, x = 119.4 um on the
+  tile's north edge), and the global-route estimate's worst setup paths
+  (-75.5 ps from ``rst_n`` to ``u_control/tex_ready``, -56.8 ps from
+  ``res_ready`` to tile 0) run through the same channel. The cells in the
+  channel around the bottleneck (x 130 to 150 um, above tile 8) are those
+  of run top-route-af, 82 of the control's and the same clock cells, with
+  the same area to 0.03%.
+
 Open for release 1.2: the control channel's congestion at global routing
 (13 to 16 of overflow with the wide tile, 1 with the tile held at
 194.4 um) and the tiles' clock spread that the new gated branches bring
-through the tree's padding (``top_cts.tcl`` pads a tile 8 ps or more
-short by 20 ps steps). Neither was looked at further in this pass: no
-congestion map or layout picture of run top-grt-ak was read. Once the top
+through the tree's padding (repaired at run top-grt-al). The congestion
+was not looked at further in this pass: no congestion map or layout
+picture of runs top-grt-ak or top-grt-al was read, and the hold repair
+after the tree (-6.9 ps at FF) was not traced. Once the top
 routes, ``make signoff`` from a clean checkout decides release 1.2; the
 power figures of section 2 are estimates after the clock tree until then.

@@ -637,6 +637,16 @@ Records of the runs that decided something are listed below the table.
      -
      - 23,182
      - 3,800
+   * - top-grt-al
+     - top-grt-ak with the tiles padded alike (commit after da3948c)
+     - global route (stopped: 1 of overflow)
+     - -75.5
+     - -1,730.1
+     - 3.9
+     - 1
+     -
+     - 23,184
+     - 3,801
 
 Records:
 
@@ -669,4 +679,4 @@ Records:
   and top-route-af), the three changes judged after the clock tree (runs
   top-cts-ag, tile-cts-k and tile-route-l), the first build of release
   1.2 (runs tile-route-m and top-grt-ah) and the repairs after it (runs
-  tile-route-n to top-grt-ak).
+  tile-route-n to top-grt-al).
