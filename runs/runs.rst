@@ -638,7 +638,7 @@ Records of the runs that decided something are listed below the table.
      - 23,182
      - 3,800
    * - top-grt-al
-     - top-grt-ak with the tiles padded alike (commit after da3948c)
+     - ec2b262, tile-route-o's views (tiles padded alike)
      - global route (stopped: 1 of overflow)
      - -75.5
      - -1,730.1
