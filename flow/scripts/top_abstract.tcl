@@ -104,11 +104,15 @@ if {[llength $tiles] != 16} {
 # write_timing_model would add to every arc. The views use none of the SDC's
 # port delays, so the SDC is read as before the tree: its delays then count
 # from the clock edge, and can be replaced below (one with a reference pin
-# cannot). Each parasitics file is read once, after the SDC. Read before
-# it as well, the tiles' flops were timed up to 6.3 ps early at SS against
-# flat timing; with the tiles' flops the earliest of the macro, the early
-# views' earliest rising clock tree path of clk was 3.55 ps (SS) to
-# 4.55 ps off flat timing on the first build of commit e9b00d5.
+# cannot). Each parasitics file is read once, after the SDC, the top's
+# first. A net that crosses a tile's edge is one net flat, and OpenSTA's
+# SPEF reader keeps one network for it: a read of the top's file replaces
+# that network with the top's part alone, and a read of a tile's file by
+# instance adds the tile's part to it. Until commit feab0b4 the top's file
+# was read again last, which left the tiles' parts out of those nets: the
+# tiles' flops were timed up to 6.3 ps early at SS, and the early views'
+# earliest rising clock tree path of clk was 3.55 ps (SS) to 4.55 ps off
+# flat timing on the first build of commit e9b00d5.
 set ::env(SIGNOFF_MODE) func
 set ::sdc_driving_cell {}
 set ::clock_tree_built 0

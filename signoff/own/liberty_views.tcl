@@ -15,15 +15,24 @@ if {$side ni {flat view}} {
 # The view side reads the late view for max and the early view for min
 # analysis, as a chip timer does.
 
+# A net that crosses a tile's edge is one net flat. OpenSTA keeps one
+# parasitic network for it: a read of the top's file replaces that network
+# with the top's part alone, and a read of a tile's file by instance adds
+# the tile's part to it. The tiles' files are therefore read after the top's
+# every time.
+proc read_flat_parasitics {} {
+    read_parasitics $::env(OWN_TOP_SPEF)
+    foreach tile [tile_instances] {
+        read_parasitics $::env(OWN_TILE_SPEF) -path [get_full_name $tile]
+    }
+}
+
 if {$side eq "flat"} {
     read_kit_liberty
     read_verilog $::env(OWN_TILE_NETLIST)
     read_verilog $::env(OWN_TOP_NETLIST)
     link_design matsu_tfu
-    read_parasitics $::env(OWN_TOP_SPEF)
-    foreach tile [tile_instances] {
-        read_parasitics $::env(OWN_TILE_SPEF) -path [get_full_name $tile]
-    }
+    read_flat_parasitics
 } else {
     read_liberty -max $::env(OWN_TOP_LATE_LIB)
     read_liberty -min $::env(OWN_TOP_EARLY_LIB)
@@ -60,9 +69,13 @@ if {$side eq "view"} {
     }
 }
 
-# The loads count only once the parasitics are read again
+# The loads count only once the parasitics are read again. Until commit
+# feab0b4 only the top's file was read here, which left the tiles' parts
+# out of every net across a tile's edge: the scan inputs and outputs, whose
+# only paths cross the edge without a flop in the top, were then up to
+# 126.8 ps faster flat than on views whose nets keep both parts.
 if {$side eq "flat"} {
-    read_parasitics $::env(OWN_TOP_SPEF)
+    read_flat_parasitics
 }
 
 # ----------------------------------------------------------------------------
