@@ -15,24 +15,11 @@ if {$side ni {flat view}} {
 # The view side reads the late view for max and the early view for min
 # analysis, as a chip timer does.
 
-# A net that crosses a tile's edge is one net flat. OpenSTA keeps one
-# parasitic network for it: a read of the top's file replaces that network
-# with the top's part alone, and a read of a tile's file by instance adds
-# the tile's part to it. The tiles' files are therefore read after the top's
-# every time.
-proc read_flat_parasitics {} {
-    read_parasitics $::env(OWN_TOP_SPEF)
-    foreach tile [tile_instances] {
-        read_parasitics $::env(OWN_TILE_SPEF) -path [get_full_name $tile]
-    }
-}
-
 if {$side eq "flat"} {
     read_kit_liberty
     read_verilog $::env(OWN_TILE_NETLIST)
     read_verilog $::env(OWN_TOP_NETLIST)
     link_design matsu_tfu
-    read_flat_parasitics
 } else {
     read_liberty -max $::env(OWN_TOP_LATE_LIB)
     read_liberty -min $::env(OWN_TOP_EARLY_LIB)
@@ -69,13 +56,24 @@ if {$side eq "view"} {
     }
 }
 
-# The loads count only once the parasitics are read again. Until commit
-# feab0b4 only the top's file was read here, which left the tiles' parts
-# out of every net across a tile's edge: the scan inputs and outputs, whose
-# only paths cross the edge without a flop in the top, were then up to
-# 126.8 ps faster flat than on views whose nets keep both parts.
+# The flat side reads each parasitics file once, after the constraints, so
+# that the output loads count, and the top's file first. A net that crosses
+# a tile's edge is one net flat, and OpenSTA's SPEF reader keeps one network
+# for it: a read of the top's file replaces that network with the top's part
+# alone, and a read of a tile's file by instance adds the tile's part to it.
+# A read by instance also adds to a tile net's network from an earlier
+# read: with every file read before the constraints and again after them,
+# the tiles' wires counted twice (res_data[386] 43.5 ps slower at SS, its
+# INVx1 driving 9.30 fF where once read gives 5.19 fF). Until this order,
+# the side read the top's file again alone after the constraints, which
+# left the tiles' parts out of the nets across their edges: the arcs of
+# the scan ports, whose paths cross a tile's edge, were then up to 126.8 ps
+# faster flat than on the views of commit feab0b4.
 if {$side eq "flat"} {
-    read_flat_parasitics
+    read_parasitics $::env(OWN_TOP_SPEF)
+    foreach tile [tile_instances] {
+        read_parasitics $::env(OWN_TILE_SPEF) -path [get_full_name $tile]
+    }
 }
 
 # ----------------------------------------------------------------------------
