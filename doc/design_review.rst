@@ -360,8 +360,8 @@ fix is given, and the run or check that shows the result is named.
 A reading of the plan for release 1.1 and for the power recovery of
 release 1.2, against the statement of work, the records and the sign-off
 help, gave the findings below. H1 to H3 are covered in release 1.1. H4
-and H5 concern the power recovery, which starts from release 1.1 and had
-not started when release 1.1 was built.
+and H5 concern the power recovery, which starts from release 1.1 and is
+covered in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -427,10 +427,9 @@ not started when release 1.1 was built.
      - The 10% is the power recovery's own aim, outside any bounded goal
        of sign-off; a release is tagged only from SIGNOFF PASS, and a miss
        is reported with its best figure and attempts.
-     - Open: release 1.2's first build did not sign off
-       (``runs/power-recovery.rst``, section 3); its build at commit
-       1c8f8b8 (runs tile-route-p and top-route-aq) gives SIGNOFF PASS at
-       both levels, and ``--release`` on the tile, but the own check
-       ``clock_tree`` fails (section 6 of that record), so no release
-       carries the recovery yet; release 1.1 stays the hand-off of
-       record.
+     - Release 1.2's clean build (runs tile-route-r and top-route-ay,
+       ``runs/power-recovery.rst``, section 10) gives SIGNOFF PASS at both
+       levels, ``--release`` passes at both, and every own check passes;
+       the aim is met by ``power_corners`` (11.2% below release 1.1 at
+       TT), and release 1.2 is tagged from that build. The earlier builds
+       (sections 3, 6 and 8 of that record) were not tagged.

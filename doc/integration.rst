@@ -18,14 +18,12 @@ SRAM. The chip places 64 copies, one beside each shader core.
 
 The macro is 224.640 x 424.710 um (Matsu-TFU specification, section 6.1).
 It is routed, its GDS holds the sixteen tile layouts, and its views are
-written from the routed database. The run of record is release 1.1's clean
-build, runs tile-route-i and top-route-ae, which gave SIGNOFF PASS at both
-levels with every own check passing. Figures that name run top-route-ad
-come from the clean build before it, whose flow differs in the M9 straps'
-ends, the LEF's blockages and the route repair's own check; run
-top-route-ae gave the same timing, power, drop, clock and ECO figures
-(``runs/matsu_tfu-closure-6.rst``). The open items are listed in section
-12.
+written from the routed database. The run of record is release 1.2's clean
+build, runs tile-route-r and top-route-ay, which gave SIGNOFF PASS at both
+levels with every own check passing. Release 1.2 keeps release 1.1's
+outline, pins, pin order and M8 and M9 straps, and takes less power
+(section 10.1). Figures that name an older run are marked so. The open
+items are listed in section 12.
 
 2. Views
 ========
@@ -243,9 +241,11 @@ LEF blockages       Every blockage covers the outline, and every metal layer
                     drawn in the GDS is blocked
 =================== =========================================================
 
-The results on the GDS and LEF of run top-route-ae are given below. Every
-run counts 4 copies, 168 M9 straps, 316 M8 straps, 25,152 rail pins and
-13 blocked layers.
+The results on the GDS and LEF of run top-route-ae (release 1.1) are
+given below. Every run counts 4 copies, 168 M9 straps, 316 M8 straps,
+25,152 rail pins and 13 blocked layers. On release 1.2's build (run
+top-route-ay) the check passes at 226.8 x 432.0 um with the same counts;
+the failing pitches were not run again there.
 
 =============== ======= ===================================================
 Pitch (um)      Verdict Failures
@@ -284,21 +284,21 @@ The check is made on the chip's own clock arrival at the two pins.
 The chip balances the macro against the texture cache and the shader core
 on the clock arrival at the macro's registers. The earliest and latest
 rising arrivals at the flops, the tiles' flops included, are listed below
-in ps from the pin with 5% OCV (runs top-route-ad and top-route-ae, the
-same to 0.01 ps). They count from an ideal
+in ps from the pin with 5% OCV (run top-route-ay, own check
+``clock_tree``, ``clock_insertion.rpt``). They count from an ideal
 transition at the pin with no driving cell, as the clock tree paths of the
 early and the late Liberty views give them, so the chip's own driver and
 the transition that it gives the pin are added by the chip's timing. Every
 register of the macro takes the rising edge. The views also carry the
-falling edge's paths, which no register uses (section 12).
+falling edge's paths, which no register uses.
 
 ====== =========== =========== ============ ============
 Corner ``clk``     ``clk``     ``aclk``     ``aclk``
        earliest    latest      earliest     latest
 ====== =========== =========== ============ ============
-SS     398.5       512.2       441.9        527.6
-TT     309.1       399.1       332.6        394.4
-FF     256.1       333.9       269.0        317.1
+SS     406.4       517.6       436.9        514.9
+TT     318.6       404.0       328.8        385.7
+FF     267.2       338.6       265.9        310.9
 ====== =========== =========== ============ ============
 
 Inside the macro the insertion delay of either clock must be at most 595 ps
@@ -306,21 +306,22 @@ from the pin to any flop at SS with OCV, and the skew within 100 ps
 (Matsu-TFU specification, section 7.2). The own check ``clock_tree``
 measures it from the pin in the same way, flat at SS, TT and FF, and fails
 if a rising clock tree path of the views differs from its own arrivals by
-more than 1 ps. In runs top-route-ad and top-route-ae those paths agree
-with it within 0.01 ps at every corner, and the insertion at SS is 512.2 ps for ``clk``
-and 527.6 ps for ``aclk``, with 48.7 ps of skew.
+more than 1 ps. In run top-route-ay the views' paths agree with it within
+0.00 ps on both edges at every corner, and the insertion at SS is 517.6 ps
+for ``clk`` and 514.9 ps for ``aclk``, with 44 ps of skew on ``clk``.
 
 The macro's SDC gives every input a ``BUFx4_ASAP7_75t_L`` as its driving
-cell, which the port budgets of section 6 assume. Read with that driver,
-the check gave 522.2 ps for ``clk`` and 537.9 ps for ``aclk`` at SS, 10.0
-and 10.4 ps above the views. The driver adds its own delay at the pin, and
+cell, which the port budgets of section 6 assume. Read with that driver
+on release 1.1's build (run top-route-ad), the check gave 522.2 ps for
+``clk`` and 537.9 ps for ``aclk`` at SS, 10.0 and 10.4 ps above the views. The driver adds its own delay at the pin, and
 it slows the first buffer of each tree (``clk_trunk_entry`` and
 ``aclk_entry``), whose input transition rises from about 2 ps to 18 ps at
 SS. Beyond those buffers the arrivals differ by 0.04 ps at most. Both sides
 carry the same 5% derates, which scale the driver's share as well. Without
 them the driver adds 8.2 ps to the earliest and 9.5 ps to the latest
 arrival of ``clk`` at SS. The arrival that the driver adds in run
-top-route-ad is listed below in ps, with the latest arrival divided between
+top-route-ad (release 1.1's tree, not measured again on release 1.2) is
+listed below in ps, with the latest arrival divided between
 the two causes.
 
 ====== ======== ======== ======== =============== =============
@@ -486,35 +487,38 @@ enable of every gate.
 ----------
 
 The power at the bench's workload (``func`` mode, 889 ps) is given below
-for run top-route-ae with the tiles of run tile-route-i (the same figures
-as runs top-route-ad and tile-route-h). It was measured by
-the own check ``power_corners``. The bench's ``+test=workload`` run was
-simulated on the routed netlists of the top and of all sixteen tiles, and
-sta computed the power flat from its activity over the whole run
-(2,219.8 ns), with each level's parasitics and the libraries of the
-corner. Each tile therefore takes its own activity. The activity comes from
-a zero-delay simulation, so glitch power is left out. The current is the
-power over the corner's supply, and the leakage is that of the whole macro.
+for release 1.2's build, run top-route-ay with the tiles of run
+tile-route-r. It was measured by the own check ``power_corners``. The
+bench's ``+test=workload`` run was simulated on the routed netlists of the
+top and of all sixteen tiles, and sta computed the power flat from its
+activity over the whole run (2,219.8 ns), with each level's parasitics and
+the libraries of the corner. Each tile therefore takes its own activity.
+The activity comes from a zero-delay simulation, so glitch power is left
+out. The current is the power over the corner's supply, and the leakage
+is that of the whole macro.
 
 ====== ======= ======== ======== ========= =========== ======= ========
 Corner Supply  Total    Tiles    Top cells Top's clock Leakage Current
 ====== ======= ======== ======== ========= =========== ======= ========
-SS     0.63 V  151.0 mW 131.6 mW 19.4 mW   4.5 mW      5.55 mW 240 mA
-TT     0.70 V  178.8 mW 155.4 mW 23.4 mW   5.6 mW      0.67 mW 256 mA
-FF     0.77 V  237.2 mW 206.7 mW 30.6 mW   7.5 mW      0.39 mW 308 mA
+SS     0.63 V  135.2 mW 118.3 mW 17.0 mW   4.2 mW      5.90 mW 215 mA
+TT     0.70 V  158.8 mW 138.5 mW 20.3 mW   5.3 mW      0.72 mW 227 mA
+FF     0.77 V  210.5 mW 183.9 mW 26.6 mW   7.1 mW      0.42 mW 273 mA
 ====== ======= ======== ======== ========= =========== ======= ========
 
+Release 1.1 (run top-route-ae) took 151.0, 178.8 and 237.2 mW by the same
+check, so release 1.2 takes 10.5%, 11.2% and 11.3% less at SS, TT and FF.
 The leakage is highest at SS because the kit characterizes that corner at
 100 C and FF at 0 C. The top's clock counts the cells of the top whose
-outputs all carry a clock.
+outputs all carry a clock. At least 99.3% of each level's connected pins
+take their activity from the simulation.
 
-Sign-off measures TT only, and gave 183.6 mW for run top-route-ae. It
-counts each tile with the 10.02 mW of the tile's own run, whose activity
-is that of lane 0 of sample 0 (``g_lane[0].u_lane``), and its top's cells
-with 23.4 mW. Lane 0 takes 10.02 mW flat as well, but the other tiles take
-9.51 to 9.98 mW at TT, because the lanes of channels 1 to 3 do less work
-(a D32F sample's channels 1 to 3 return constants). The tiles thus sum to
-155.4 mW instead of 160.3 mW, and the macro to 178.8 mW.
+Sign-off measures TT only, and gave 170.69 mW for run top-route-ay
+(183.63 mW for release 1.1). It counts each tile with the 9.404 mW of the
+tile's own run, whose activity is that of lane 0 of sample 0
+(``g_lane[0].u_lane``), and adds the top's cells. The tiles take 8.01 to
+9.41 mW each flat at TT, because the lanes of channels 1 to 3 do less work
+(a D32F sample's channels 1 to 3 return constants, and their operand
+fields no longer load), so the tiles sum to 138.5 mW instead of 150.5 mW.
 
 10.2 Supply drop
 ----------------
@@ -534,11 +538,11 @@ The measured drops are listed below, at TT.
 =============================================== ======= ============ ============
 Figure                                          VDD     VSS          Run
 =============================================== ======= ============ ============
-Top, sign-off, worst node, each tile's current  1.74%   1.28%        top-route-ad
+Top, sign-off, worst node, each tile's current  1.63%   1.20%        top-route-ay
 entering at its pin shapes' centres
-Top, own check ``ir_spread``, worst node, at a  1.24%   1.12%        top-route-ad
+Top, own check ``ir_spread``, worst node, at a  1.00%   1.47%        top-route-ay
 vectorless activity of 0.1 for the top's cells
-Tile, sign-off, from its M6 pins                0.32%   0.33%        tile-route-d
+Tile, sign-off, from its M6 pins                0.29%   0.31%        tile-route-r
 =============================================== ======= ============ ============
 
 The top stays within its 2% share and the tile within its 1%, so the macro
@@ -558,20 +562,30 @@ its workload run, and the sign-off goal holds it to 16 cycles at most.
 12. Not checked and open
 ========================
 
-The run of record, top-route-ae, is release 1.1's clean build. It gave
+The run of record, top-route-ay, is release 1.2's clean build. It gave
 SIGNOFF PASS at both levels with every own check passing. The items below
 were open in it or were not checked at all.
 
-- The falling-edge clock tree paths of ``clk`` in the views read up to
-  4.05 ps below flat timing at SS and TT (runs top-route-ad and
-  top-route-ae). The views'
-  session reads the top's parasitics again after the SDC but not the
-  tiles', and in that order OpenSTA times every tile flop up to 6.3 ps
-  early at SS against each file read once. The rising paths are set by
-  the top's flops and agree within 0.01 ps, and the own check
-  ``clock_tree`` records the falling edge without failing on it. The
-  views' other arcs through the tiles' flops were not compared on their
-  own.
+- Release 1.1's views (run top-route-ae) were written with the top's
+  parasitics read again after the tiles', which leaves the tiles' wires
+  out of every net that crosses a tile's edge, and the own check
+  ``liberty_views`` of that release read its flat side the same way, so
+  it could not see the difference. On release 1.2's second build (run
+  top-route-ax) that reading order made the scan ports' setup arcs up to
+  126.8 ps shorter at SS, the result outputs' late clock-to-output up to
+  9 ps shorter, and the tiles' flops up to 6.3 ps early. Release 1.1's
+  own views were not timed against the corrected check, so those figures
+  are inferred for them, not measured. Release 1.2's views and the check
+  read each file once, the top's first (``runs/power-recovery.rst``,
+  section 9).
+- The own checks ``flat_timing`` and ``clock_tree`` read every
+  parasitics file before their SDC and again after it. OpenSTA adds a
+  tile's file, read again by instance, to the networks of the first read
+  unless the design was timed in between; their SDC times it (the port
+  delays count from the mean clock arrival). A session that read and timed
+  as ``flat_timing`` does gave the same worst slack at SS as one read, and
+  the same wire capacitance on 506 nets of tile 12, on run top-route-ax.
+  That rests on the tool's caching, not on a stated rule.
 - The views give each input pin its load range (``clk`` 2.33 to 2.92 fF
   and ``aclk`` 2.52 to 3.11 fF in the SS views of run top-route-ad). A
   tool that reads only ``capacitance`` takes the most.
@@ -589,8 +603,14 @@ were open in it or were not checked at all.
   of a 2 x 2 array against the chip's grid and rows and passes (section
   4.1); it reads shapes only. The LEF does not block the cut layers.
 - Power comes from a zero-delay simulation, so glitch power is left out.
-  The pins that the simulation's activity does not reach (at most 0.6%
-  of a level's pins, listed by the check) take the timer's propagated
+  The pins that the simulation's activity does not reach (at most 0.7%
+  of a level's pins in run top-route-ay, listed by the check) take the timer's propagated
   activity instead (section 10.1).
 - Electromigration in the M9 pins was not measured.
+- Sign-off's mutants pass at both levels, but mutants 13, 16, 19, 23 and
+  110 of the tile and 22, 94 and 101 of the top survive (runs tile-route-r
+  and top-route-ay): terms in the unpack, the weighted sum's recoding,
+  the probe accumulator and the rounding's residue flag, and reset terms
+  of the blend and of the slices' and tiles' clock gate enables. No test
+  has yet been written that kills them.
 - The stand-alone SDC files were read back in OpenSTA only.

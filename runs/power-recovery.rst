@@ -674,3 +674,136 @@ top-abstract views`` and the own checks ``clock_tree`` and
 figure for this build is not given. So release 1.2 is not made from this
 build: at e9b00d5 ``clock_tree`` fails, and at feab0b4 ``liberty_views``.
 Release 1.1 stays the hand-off of record.
+
+9. The views' parasitics and the own check ``liberty_views``
+============================================================
+
+A net that crosses a tile's edge (a tile's clock, scan and result pins)
+is one net flat. OpenSTA's SPEF reader keeps one parasitic network for
+it: a read of the top's file replaces that network with the top's part
+alone, and a read of a tile's file by instance (``read_spef -path``) adds
+the tile's part to it. A read by instance also adds to a tile net's
+network from an earlier read, unless a timing update lies between the
+two reads. This was read in OpenSTA's source (``SpefReader::dspfBegin``)
+and seen in sta sessions on run top-route-ax's netlists and parasitics
+at SS:
+
+=========================================== ============ ===============
+Reads                                       Slack to     Load of
+                                            res_data     ``net977`` in
+                                            [386]        ``g_lane[12]``
+=========================================== ============ ===============
+Top, then tiles, once after the constraints 259.04 ps    5.19 fF
+Top, tiles; constraints; top, tiles again   215.57 ps    9.30 fF
+Top, tiles; timed; top, tiles again         259.04 ps    5.19 fF
+=========================================== ============ ===============
+
+(no derates, clocks propagated, ``set_load 10`` on the outputs, output
+delay 0). The path runs from a tile's result FIFO through a tile output
+to the port, so the tiles' clock tree and wires are on it.
+
+- The views' session until commit feab0b4 read the tiles' files, the
+  top's, the SDC and the top's file again: the nets across the tiles'
+  edges lost the tiles' parts. Its tiles' flops were then some 6 ps early
+  at SS, which ``clock_tree`` saw (section 8).
+- The own check ``liberty_views`` read the top's and the tiles' files,
+  its constraints and the top's file again: its flat side lost the same
+  parts. Against the views of release 1.1 and of run top-route-aq, which
+  had lost them too, it passed (0.7 ps); against feab0b4's views, which
+  keep both parts, it failed at 126.8 ps on the scan ports' arcs.
+- Commit e664e11 read the tiles' files again as well after the
+  constraints, with no timing update between: the tiles' wires counted
+  twice, and the check failed at 46.1 ps on ``res_data`` (2,371 arcs off
+  at SS).
+- Commit 6d249ba reads each file once, after the constraints, the top's
+  first. On run top-route-ax's views (feab0b4) the check passes at 0.7 ps
+  worst at SS, TT and FF. Given the FF views at every corner, it fails
+  (340.8 ps at SS, 124.9 ps at TT).
+
+``flat_timing`` and ``clock_tree`` read every file before their SDC and
+again after it. Their SDC computes the port delays from the mean clock
+arrival, which times the design between the two reads. A session that
+reads and times as ``flat_timing`` does gave the same worst setup
+(+0.4 ps) and hold (+21.7 ps) at SS as one read alone, and the same wire
+capacitance on 506 nets of ``g_lane[12]``. That rests on OpenSTA keeping
+the first read's results for a timed net, not on a stated rule of the
+tool, and is listed as a weak point.
+
+Release 1.1's views were written in the old order, so their arcs through
+nets across the tiles' edges lack the tiles' wires. On run top-route-ax,
+the old flat side (which on earlier builds agreed with views of the old
+order within 0.7 ps) gave the scan ports' setup arcs up to 126.8 ps shorter
+at SS, and the result outputs' late clock-to-output up to 9 ps shorter,
+than feab0b4's views, which keep both parts. Release 1.1's own views were
+not timed against the new reference, so that figure is inferred for them,
+not measured.
+
+10. Release 1.2's build (runs tile-route-r and top-route-ay)
+============================================================
+
+A fresh clone of commit e664e11, with an empty build folder, ran ``make
+signoff`` (``SIGNOFF_THREADS=8``) from start to end. Before its own checks
+began, commit 6d249ba (the own check ``liberty_views`` of section 9, and
+nothing that the flow reads) was pulled into the clone.
+
+- The tile (run tile-route-r) came out as runs tile-route-p and
+  tile-route-q: setup +10.8 ps at SS, hold +7.1 ps at FF, drop 0.31%,
+  20,137 cells, ``power_mw`` 9.404 mW.
+- The top (run top-route-ay) repeated run top-route-ax on 8 threads:
+  detailed route 40 minutes with 2 markers; the route repair's first try
+  stopped on DRT-1231 at the same pin, the second left 0 markers, and so
+  did its check; the ECO made 203 threshold swaps and one hold buffer;
+  the layout picture is byte for byte that of run top-route-ax.
+
+Sign-off (``runs/signoff.csv``, unchanged from run top-route-ax):
+
+- ``SIGNOFF PASS tfu_lane: 26 passed``; ``signoff run
+  signoff/tfu_lane.toml --release -j 4 --out build/release_tile``:
+  ``SIGNOFF PASS tfu_lane: 27 passed``.
+- ``SIGNOFF PASS matsu_tfu: 30 passed``, ``rebuilt`` among them (release
+  1.1's LEF and pin order): setup +0.4 ps at SS, hold +4.1 ps at FF, drop
+  1.63% on VDD and 1.20% on VSS, port skew 20.4 ps, clock skew 43.6 ps,
+  22,001 cells, cell area 3,680 um2, ``power_mw`` 170.69 mW (183.63 mW in
+  release 1.1, -7.0%). ``signoff run signoff/matsu_tfu.toml --release -j 5
+  --out build/release_top``, beside the sign-off: ``SIGNOFF PASS
+  matsu_tfu: 31 passed``.
+- Mutants pass at both levels; survivors 13, 16, 19, 23 and 110 (tile)
+  and 22, 94 and 101 (top).
+
+Own checks, every one passing:
+
+- Within ``make signoff``: ``slvt_share`` (tile 8.1%, top 4.4%, flat
+  7.9%), ``outline`` (224.64 x 424.71 um), ``x_after_reset``,
+  ``scan_shift`` (56 chains of 85 to 731 flops, 38,386 flops),
+  ``clock_tree`` (flat ``clk`` 517.6 ps at SS, skew 44 ps, port registers
+  within 23 ps, trunk 273 ps, the views within 0.00 ps),
+  ``flat_timing`` (setup +0.4 ps at SS; hold +21.7, +12.0 and +4.1 ps at
+  SS, TT and FF; tile views at most 0.3 ps above flat) and
+  ``liberty_views`` (0.7 ps at SS, TT and FF).
+- Beside them, in the same clone as make targets of their own
+  (``OWN_BUILD=build/own_checks_par``): ``liberty_views`` (0.7 ps, as
+  within ``make signoff``), ``ir_spread`` (1.00% on VDD, 1.47% on VSS),
+  ``array`` (4 copies at 226.8 x 432.0 um) and ``power_corners``. ``make
+  signoff`` was then stopped at the start of its own run of
+  ``ir_spread``, before ``array`` and ``power_corners``, so that the work
+  landed in time.
+
+``power_corners`` (each tile at its own activity, the bench's workload
+over its 2,219.8 ns):
+
+====== ======= ======== ======== ========= =========== ======= ========
+Corner Supply  Total    Tiles    Top cells Top's clock Leakage Current
+====== ======= ======== ======== ========= =========== ======= ========
+SS     0.63 V  135.2 mW 118.3 mW 17.0 mW   4.2 mW      5.90 mW 215 mA
+TT     0.70 V  158.8 mW 138.5 mW 20.3 mW   5.3 mW      0.72 mW 227 mA
+FF     0.77 V  210.5 mW 183.9 mW 26.6 mW   7.1 mW      0.42 mW 273 mA
+====== ======= ======== ======== ========= =========== ======= ========
+
+Against release 1.1's 178.82 mW at TT by the same check, that is 11.2%
+less, which meets the power recovery's 10% aim; at SS and FF against
+151.03 and 237.21 mW, 10.5% and 11.3% less. The tiles take 8.01 to 9.41 mW each at TT
+(9.51 to 10.02 mW in release 1.1). The split of section 6, made on run
+top-route-aq (159.16 mW), gives where the rest goes; it was not made
+again on this build.
+
+Release 1.2 is made from this build (README, section 5).

@@ -797,6 +797,27 @@ Records of the runs that decided something are listed below the table.
      - 0
      - 22,001
      - 3,680
+   * - tile-route-r
+     - e664e11, release 1.2's clean build (empty folder, one make signoff)
+     - sign-off: SIGNOFF PASS, 26 checks (27 with ``--release``)
+     - 10.8
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - 20,137
+     - 2,745
+   * - top-route-ay
+     - e664e11, own checks at 6d249ba; tile-route-r's views
+     - sign-off: SIGNOFF PASS, 30 checks (31 with ``--release``); every
+       own check passes (release 1.2)
+     - 0.4
+     - 0
+     - 4.1
+     - 0
+     - 0
+     - 22,001
+     - 3,680
 
 Records:
 
@@ -832,5 +853,7 @@ Records:
   tile-route-n to top-grt-al), the control's channel (runs top-grt-am
   to top-grt-ap), release 1.2's first signed-off build (runs tile-route-p,
   top-route-aq, top-grt-ar and top-grt-as), the top's tree balanced
-  again (runs top-grt-at to top-grt-aw) and release 1.2's build (runs
-  tile-route-q and top-route-ax).
+  again (runs top-grt-at to top-grt-aw), release 1.2's second build (runs
+  tile-route-q and top-route-ax), the views' parasitics and the own
+  check liberty_views, and release 1.2's clean build (runs tile-route-r
+  and top-route-ay).
