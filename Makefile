@@ -30,6 +30,7 @@ include flow/top.mk
 include flow/views.mk
 include flow/handoff.mk
 include signoff/own/own.mk
+include eco/trial.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -42,11 +43,14 @@ signoff-lock:
 # views in build/views, then a full sign-off run of each, recorded in
 # runs/signoff.csv, and the own checks. The tile's sign-off runs beside the
 # top's build, on SIGNOFF_TILE_THREADS, with its output in
-# build/signoff_tile.log; the top's sign-off starts once both are done.
+# build/signoff_tile.log; the top's sign-off starts once both are done. The
+# own checks follow, OWN_SIGNOFF_PARALLEL at once.
 # Every step runs even when an earlier sign-off is open, and the target
 # fails if any of them failed. It takes several hours and is not part of CI.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_TILE_THREADS ?= 4
+OWN_SIGNOFF_THREADS ?= 4
+OWN_SIGNOFF_PARALLEL ?= 3
 
 signoff:
 	$(MAKE) --no-print-directory tile-gds tile-abstract TILE_THREADS=$(SIGNOFF_THREADS)
@@ -57,7 +61,7 @@ signoff:
 	wait $$tile || status=1; \
 	cat build/signoff_tile.log; \
 	signoff run signoff/matsu_tfu.toml -j $(SIGNOFF_THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN_THREADS=$(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_THREADS=$(OWN_SIGNOFF_THREADS) OWN_PARALLEL=$(OWN_SIGNOFF_PARALLEL) || status=1; \
 	exit $$status
 
 # The test command: the same steps as continuous integration

@@ -73,8 +73,18 @@ if {$::sdc_driving_cell ne ""} {
 }
 
 source /opt/signoff/sdc.tcl
-set clk_outside  [at_mean_arrival clk]
-set aclk_outside [at_mean_arrival aclk]
+
+# A session that took the registers nearest the mean arrival from an
+# earlier session names them in ::sdc_reference_pins (clock, pin), so that
+# it can read the parasitics once, after the constraints.
+proc outside_of {clock} {
+    if {[info exists ::sdc_reference_pins] && [dict exists $::sdc_reference_pins $clock]} {
+        return [list -clock $clock -reference_pin [get_pins [dict get $::sdc_reference_pins $clock]]]
+    }
+    return [at_mean_arrival $clock]
+}
+set clk_outside  [outside_of clk]
+set aclk_outside [outside_of aclk]
 
 set tex_inputs   [get_ports -filter "direction == input" tex_*]
 set tex_outputs  [get_ports tex_ready]

@@ -65,7 +65,17 @@ if {$::sdc_driving_cell ne ""} {
 }
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+
+# A session that took the register nearest the mean arrival from an earlier
+# session names it in ::sdc_reference_pins (clock, pin), so that it can read
+# the parasitics once, after the constraints.
+proc outside_of {clock} {
+    if {[info exists ::sdc_reference_pins] && [dict exists $::sdc_reference_pins $clock]} {
+        return [list -clock $clock -reference_pin [get_pins [dict get $::sdc_reference_pins $clock]]]
+    }
+    return [at_mean_arrival $clock]
+}
+set outside [outside_of clk]
 
 # Shift mode gives every port 1.0 ns and no minimum. The flow takes the func
 # budgets with the shift minimum of 0, so that its hold repair covers both.

@@ -51,6 +51,8 @@ File                                    Content
 ``matsu_tfu_shift.sdc``                 timer
 ``tfu_lane.gds``, ``tfu_lane.lef``      Layout and abstract of the tile
 ``matsu_tfu_pins.txt``                  Pin order (section 3)
+``matsu_tfu_spares.txt``,               Spare cells of each level (section 13)
+``tfu_lane_spares.txt``
 ======================================= ==========================================
 
 Each SDC file is written by OpenSTA (``write_sdc``) after the macro's own
@@ -614,3 +616,52 @@ were open in it or were not checked at all.
   of the blend and of the slices' and tiles' clock gate enables. No test
   has yet been written that kills them.
 - The stand-alone SDC files were read back in OpenSTA only.
+
+13. Spare cells and metal-only changes
+======================================
+
+13.1 Spare map
+--------------
+
+Both levels carry clusters of spare cells for a functional fix in metal
+only (Matsu-TFU specification, section 12). The tile's spares serve all 16
+copies at once. Each spare is named after its cluster and function, as in
+``spare_5_nand2`` in the tile and ``u_control/spare_0_flop`` or
+``spare_channel_4_2_buf_large`` in the top. The spare lists give every
+spare cell with its cell, the centre of its placed outline in um and its
+region, as written by ``flow/scripts/spare_list.py`` from the routed
+databases of the build before release 1.3. They are committed as
+``views/tfu_lane_spares.txt`` and ``views/matsu_tfu_spares.txt``, copied
+to ``build/views`` by ``make views``, and held equal to each build by
+sign-off's ``rebuilt`` check.
+
+Each spare gate's inputs are tied low by a tie cell of its own beside it,
+on a net named after the gate with ``_tied`` appended, and its output is
+open. Each spare flop has D tied low, is clocked ahead of every clock gate
+and sits in its region's scan chain, so it shifts with the chain and
+captures 0 in ``func``.
+
+13.2 Making a change
+--------------------
+
+A change is made on the routed databases of the release, one level at a
+time, and the tile's change serves all 16 copies. The steps below are
+those of the trial change (section 13.3).
+
+1. Read the routed database and its extracted parasitics, with the
+   level's constraints, and choose the spares by the spare list.
+2. Start an incremental global route. Lift dont_touch from each spare
+   used, cut its inputs from their tie net and connect the new nets.
+3. Destroy the wires of every net whose pins changed, end the incremental
+   global route, and run the detailed router over the result.
+4. Run the level's final stage, GDS and spare list on the new database,
+   then sign-off with a ``[frozen]`` table that holds ``base_layers``,
+   ``clock_tree``, ``pins``, ``pin_order`` and ``outline`` against the
+   release's database, then the own checks ``clock_tree`` and
+   ``flat_timing``.
+
+The detailed router also moves wires of nets that were not touched,
+clock nets among them, where it needs their tracks, so the clock and
+timing checks must be run again after every change. A spare flop that is
+used changes neither a chain nor the tree, but its D and Q nets, and the
+hold on them, are the change's own.

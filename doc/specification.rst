@@ -434,6 +434,15 @@ The first synthesis resizes these figures. The tile outline follows the
 synthesized cell area at 58% utilization, and the macro follows the tile.
 The figures of the current run are in the run records.
 
+The tile's core has been held at release 1.1's width of 194.4 um since
+that release, so that the macro keeps its outline and LEF. The routed
+tile of release 1.2 filled it to 61.7%, taps and tie cells included. The
+utilization of the tile's logic must lie between 56% and 62%. Spare cells
+(section 12), taps and tie cells are left out of that figure, because they
+follow the core's area and the spare rule rather than the logic, and the
+utilization with them is stated beside it. With the spares it lies about
+0.8 points above the logic's own figure.
+
 6.3 Macro pins
 --------------
 
@@ -985,3 +994,128 @@ FF      0.77 V   0 C          Setup and hold, and the hold budgets of
 
 Cells come from the kit's LVT and SLVT libraries. SLVT cells must be at most
 25% of the cells of each level, counted by instance, and LVT is unrestricted.
+
+12. Spare cells
+===============
+
+12.1 Clusters
+-------------
+
+Both levels carry spare cells in clusters, so that a late functional fix
+can go in as a change of the metal layers alone: once in the tile for all
+16 copies, and once in the top. A logic cluster holds the cells below,
+enough for a fix of a few gates in either level's logic: inversion and
+buffering of a weak and a strong net, the two-input functions, the AOI and
+OAI forms that most of the synthesized logic uses, parity, a 2:1 select
+and one register.
+
+============ ======================= ========================================
+Function     Cell                    Use
+============ ======================= ========================================
+inv_small    INVx1                   Inversion of a local net
+inv_large    INVx4                   Inversion of a long or loaded net
+buf_small    BUFx2                   Delay or isolation of a local net
+buf_large    BUFx4                   Buffering of a long or loaded net
+nand2        NAND2x1                 Two-input NAND, or AND with an inverter
+nor2         NOR2x1                  Two-input NOR, or OR with an inverter
+aoi21        AOI21x1                 AND-OR-invert
+oai21        OAI21x1                 OR-AND-invert
+xor2         XOR2x1                  Parity, comparison
+xnor2        XNOR2x1                 Parity, comparison
+select       AO22x1                  2:1 select, with select_inv
+select_inv   INVx1                   Inverted select line of the AO22
+flop         SDFHx1                  Register, the level's scan flop
+============ ======================= ========================================
+
+A buffer cluster holds only the first four. Every spare is LVT, as most
+of each level's cells are. A later swap to SLVT would change the implant
+layers and so is no metal-only change, and LVT leaks less where the spare
+stays unused.
+
+Each spare gate has a tie cell of its own beside it (TIELOx1), which holds
+every input of the gate low. A change cuts the input that it uses from the
+tie net and joins its own net there, and the gate's other inputs stay
+tied. Gate outputs are left open. The gates, their tie cells and tie nets
+are dont_touch, so that repair and the top's ``repair_tie_fanout`` pass
+them by. That command would otherwise disconnect a dont_touch gate's pin
+and stop (ODB-0370). ``global_connect`` skips dont_touch cells, so their
+supply pins are joined to ``VDD`` and ``VSS`` when the cluster is made.
+
+The spare flop has D on its own tie cell, SE on ``scan_en`` and its clock
+from its region's ungated branch: ``clk`` ahead of every clock gate, and
+``aclk`` in the sampler table's fence. It joins its region's scan chain,
+so that a fix that uses it changes neither a chain nor the clock tree. It
+is left free of dont_touch, because the clock tree builder stops on a
+dont_touch sink.
+
+12.2 Placement rule
+-------------------
+
+Every standard cell of a logic region must stand within 25 um, centre to
+centre in x plus y, of a spare of each function of the logic cluster. The
+logic regions are the tile's core and, at the top, the fences of the four
+sample slices, the sampler table and the control, the north band and the
+west strip. The channels between tiles and the east strip hold only clock,
+repeater, port and hold buffers, so every cell there must stand within
+25 um of a spare of each function of the buffer cluster. Taps, fillers,
+decaps and the spares themselves are not counted.
+
+Logic clusters are made after global placement and before the scan chains
+are stitched, and are legalised with the other cells. Buffer clusters hold
+no flop, and are made at the end of placement, after timing repair, when
+the port, repair and hold buffers that they serve stand in the channels and
+the east strip. The clock trunk and the tiles' leaf buffers come later,
+with the tree, on the line of the tiles' clock pins, so a point on that line
+counts as a cell of every channel. Cluster centres stand on
+the region's centre line along its longer side, at a pitch that brings
+every point of the region within 21 um of a centre. The 4 um left of the
+rule covers the cluster's own spread, about 2.7 um across in three rows,
+and legalisation. A centre is left out where no cell of its region within
+21 um lacks a cluster of the same cells already. The regions are taken in
+the order of the table below, so that a buffer region counts the logic
+clusters near it. The control's cluster stands at the middle of its fence,
+inside it and named under ``u_control``, so that its flop takes the
+control's clock branch and scan run. A cluster beside the fence would
+stand in the channel, 40 um from the fence's far end, with its flop on a
+far sink of the root's channel.
+
+The clusters of each region are listed below, as placed in runs
+tile-route-t and top-place-az. A logic cluster holds 26 cells of about
+2.17 um2 with its tie cells, and a buffer cluster 8 cells of about
+0.48 um2.
+
+======= =========================== ========== ============= ========== ===========
+Level   Region                      Mix        Size, um      Clusters   Flop clock
+======= =========================== ========== ============= ========== ===========
+Tile    Core                        Logic      194.4 x 23.0  11         ``clk``
+Top     Each slice fence            Logic      24.2 x 100    6 each     ``clk``
+Top     Sampler table fence         Logic      24.2 x 8.6    1          ``aclk``
+Top     Control fence               Logic      40 x 1.9      1          ``clk``
+Top     North band                  Logic      224.6 x 10    7          ``clk``
+Top     West strip, unfenced cells  Logic      24.2 x 415    0          ``clk``
+Top     East strip                  Buffer     6 x 415       12         None
+Top     Channels                    Buffer     203 x 2.4     49 in all  None
+======= =========================== ========== ============= ========== ===========
+
+The tile's 11 clusters take 23.9 um2, 0.9% of its cell area, and the top's
+33 logic and 61 buffer clusters take 101.1 um2, 3.0% of its placed cell
+area.
+The top's share is larger because its fences are narrow and its buffer
+regions long and thin, so each cluster serves less area, and because the
+north band's port buffers spread over its whole width. The band's pins
+count as its cells when its clusters are made, since their port buffers
+come only at the end of placement. A buffer cluster whose centre falls in
+a fence moves along its channel to 2 um past the fence's nearer end, so
+that it does not join the fence. Every spare
+flop is counted in its level's scan chains, which stay within 1,200 flops.
+
+12.3 Timing room
+----------------
+
+A metal-only change can neither swap a cell's threshold voltage nor add a
+cell, so the paths around a spare must keep some slack of their own. The
+top's closure ends with threshold swaps and hold buffers on the routed
+database, and these aim at +5 ps of setup at SS and +5 ps of hold at FF
+rather than at zero. The aim is the release's own and bounds no sign-off
+check. Where it is missed, the best figure and its limiting paths are
+given with the release.

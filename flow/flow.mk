@@ -80,7 +80,7 @@ $(TILE_BUILD)/4_scan.odb: $(TILE_BUILD)/scan.hash
 # Placement
 # ----------------------------------------------------------------------------
 
-$(eval $(call stage_stamp,tile,place,$(TILE_BUILD)/4_scan.odb $(TILE_SCRIPTS)/tile_place.tcl $(TILE_SCRIPTS)/scan_stitch.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_THREADS)))
+$(eval $(call stage_stamp,tile,place,$(TILE_BUILD)/4_scan.odb $(TILE_SCRIPTS)/tile_place.tcl $(TILE_SCRIPTS)/scan_stitch.tcl $(TILE_SCRIPTS)/spares.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_THREADS)))
 
 $(TILE_BUILD)/5_gpl.odb $(TILE_BUILD)/6_place.odb &: $(TILE_BUILD)/place.hash
 	$(call stage_run,tile,6_place,$(call tile_openroad,tile_place.tcl))
@@ -139,6 +139,20 @@ $(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.hash
 	    -rd tech_file=$(TILE_REAL)/final.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # ----------------------------------------------------------------------------
+# Spare list
+# ----------------------------------------------------------------------------
+# Every spare cell of the routed tile with its place, for the chip's ECO
+# work. views/tfu_lane_spares.txt is the committed copy.
+
+TILE_SPARES = $(TILE_BUILD)/tfu_lane_spares.txt
+
+$(eval $(call stage_stamp,tile,spares,$(TILE_BUILD)/final.odb $(TILE_SCRIPTS)/spare_list.py))
+
+$(TILE_SPARES): $(TILE_BUILD)/spares.hash
+	$(call stage_run,tile,13_spares,openroad -python -no_splash -exit $(TILE_SCRIPTS)/spare_list.py \
+	    $(TILE_BUILD)/final.odb $@)
+
+# ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
 # One session a corner, from the routed database with its extracted
@@ -173,7 +187,7 @@ tile-cts: $(TILE_BUILD)/7_cts.odb
 tile-grt: $(TILE_BUILD)/8_grt.odb
 tile-route: $(TILE_BUILD)/9_route.odb
 tile-final: $(TILE_FINAL)
-tile-gds: $(TILE_BUILD)/final.gds
+tile-gds: $(TILE_BUILD)/final.gds $(TILE_SPARES)
 tile-abstract: $(TILE_VIEWS)
 
 TILE_STAGES = floorplan gpl design place cts_raw cts_balanced cts grt_raw grt route
@@ -186,4 +200,4 @@ tile-report:
 tile-clean:
 	rm -rf $(TILE_BUILD)/orfs $(TILE_BUILD)/logs $(TILE_BUILD)/reports
 	rm -f $(TILE_BUILD)/*.hash $(TILE_BUILD)/*.odb $(TILE_BUILD)/1_synth.v $(TILE_VIEWS)
-	rm -f $(TILE_FINAL) $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.lyt
+	rm -f $(TILE_FINAL) $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.lyt $(TILE_SPARES)

@@ -18,7 +18,9 @@ VIEWS_COPIES = $(TOP_BUILD)/final.gds:matsu_tfu.gds \
                $(TOP_TILE_DIR)/final.gds:tfu_lane.gds \
                $(TOP_TILE_DIR)/tfu_lane.lef:tfu_lane.lef \
                $(TOP_TILE_DIR)/final.v:tfu_lane.v \
-               $(TOP_TILE_DIR)/final.spef:tfu_lane.spef
+               $(TOP_TILE_DIR)/final.spef:tfu_lane.spef \
+               $(TOP_BUILD)/matsu_tfu_spares.txt:matsu_tfu_spares.txt \
+               $(TOP_TILE_DIR)/tfu_lane_spares.txt:tfu_lane_spares.txt
 
 VIEWS_SDCS  = $(foreach mode,$(VIEWS_MODES),$(VIEWS_BUILD)/matsu_tfu_$(mode).sdc)
 VIEWS_PINS  = $(VIEWS_BUILD)/matsu_tfu_pins.txt

@@ -83,7 +83,7 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/scan.hash
 # ----------------------------------------------------------------------------
 
 TOP_LOAD         = $(TOP_SCRIPTS)/top_load.tcl $(TOP_CHECKS)
-TOP_PLACE_INPUTS = $(TOP_SCRIPTS)/top_place.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS)
+TOP_PLACE_INPUTS = $(TOP_SCRIPTS)/top_place.tcl $(TOP_SCRIPTS)/spares.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS)
 
 $(eval $(call stage_stamp,top,gpl,$(TOP_BUILD)/4_scan.odb $(TOP_PLACE_INPUTS),$(THREADS) $(TOP_TILE_CLOCKS)))
 
@@ -208,6 +208,19 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.hash
 	    -rd tech_file=$(TOP_REAL)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # ----------------------------------------------------------------------------
+# Spare list
+# ----------------------------------------------------------------------------
+# views/matsu_tfu_spares.txt is the committed copy
+
+TOP_SPARES = $(TOP_BUILD)/matsu_tfu_spares.txt
+
+$(eval $(call stage_stamp,top,spares,$(TOP_BUILD)/final.odb $(TOP_SCRIPTS)/spare_list.py))
+
+$(TOP_SPARES): $(TOP_BUILD)/spares.hash
+	$(call stage_run,top,spares,openroad -python -no_splash -exit $(abspath $(TOP_SCRIPTS))/spare_list.py \
+	    final.odb matsu_tfu_spares.txt)
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
@@ -226,7 +239,7 @@ top-route: $(TOP_BUILD)/9_route.odb
 top-route-fix: $(TOP_BUILD)/9_fix.odb
 top-eco: $(TOP_BUILD)/9_eco.odb
 top-final: $(TOP_BUILD)/final.odb
-top-gds: $(TOP_BUILD)/final.gds
+top-gds: $(TOP_BUILD)/final.gds $(TOP_SPARES)
 
 top-report:
 	@cat $(wildcard $(TOP_BUILD)/reports/stage_*.txt) /dev/null

@@ -7,10 +7,14 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "aclk"]]
 
+# The build folder; a metal-only change names its own (eco/trial.mk)
+[vars]
+top = "build/matsu_tfu"
+
 [files]
 synth = "build/matsu_tfu/1_synth.v"
-odb   = "build/matsu_tfu/final.odb"
-gds   = "build/matsu_tfu/final.gds"
+odb   = "$top/final.odb"
+gds   = "$top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -48,6 +52,12 @@ built     = "build/views/matsu_tfu_pins.txt"
 [[rebuilt]]
 committed = "views/matsu_tfu.lef"
 built     = "build/views/matsu_tfu.lef"
+
+# The spare list of the build with spares ahead of release 1.3, which the
+# chip's ECO work starts from. Later builds must write it byte for byte.
+[[rebuilt]]
+committed = "views/matsu_tfu_spares.txt"
+built     = "$top/matsu_tfu_spares.txt"
 
 # ----------------------------------------------------------------------------
 # Scan

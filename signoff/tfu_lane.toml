@@ -5,10 +5,14 @@
 include = "signoff/tfu_lane.limits.toml"
 design = "designs/tfu_lane.json"
 
+# The build folder; a metal-only change names its own (eco/trial.mk)
+[vars]
+tile = "build/tfu_lane"
+
 [files]
 synth = "build/tfu_lane/1_synth.v"
-odb   = "build/tfu_lane/final.odb"
-gds   = "build/tfu_lane/final.gds"
+odb   = "$tile/final.odb"
+gds   = "$tile/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -66,3 +70,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops after the floorplan and chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The spare list of the build with spares ahead of release 1.3, which the
+# chip's ECO work starts from. Later builds must write it byte for byte.
+[[rebuilt]]
+committed = "views/tfu_lane_spares.txt"
+built     = "$tile/tfu_lane_spares.txt"

@@ -125,16 +125,25 @@ check(all(layers == want_layers for layers in settings), f"signal routing layers
 # Utilization of the tile
 # ----------------------------------------------------------------------------
 
+# The range holds for the logic alone. Spares, taps and tie cells are
+# counted beside it, since the core's width is held from release 1.1.
+SPARE = re.compile(r"(^|/)spare_")
+
 if LEVEL == "tfu_lane":
-    area = 0
+    logic = 0
+    total = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isFiller() or master.getType() in ("CORE_SPACER",):
             continue
-        area += master.getWidth() * master.getHeight()
-    utilization = 100.0 * area / (core.dx() * core.dy())
+        area = master.getWidth() * master.getHeight()
+        total += area
+        if not (SPARE.search(inst.getName()) or re.match(r"(TAPCELL|TIE)", master.getName())):
+            logic += area
+    utilization = 100.0 * logic / (core.dx() * core.dy())
     low, high = TILE_UTILIZATION
-    check(low <= utilization <= high, f"tile utilization {utilization:.1f}% within {low} to {high}%")
+    check(low <= utilization <= high, f"tile utilization of the logic {utilization:.1f}% within {low} to {high}% "
+          f"({100.0 * total / (core.dx() * core.dy()):.1f}% with spares, taps and ties)")
 
 # ----------------------------------------------------------------------------
 # Tiles in the top: orientation, order, channels, lane spans

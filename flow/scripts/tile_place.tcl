@@ -32,6 +32,20 @@ puts [format "utilization %.3f, placement density %.3f" $utilization $density]
 global_placement -timing_driven -density $density
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Clusters of the full mix along the core's middle row. The flops take the
+# free clock, ahead of every clock gate, and join the chains below.
+
+source [file dirname [info script]]/spares.tcl
+set cells {}
+foreach inst [$block getInsts] {
+    if {[spare_counts $inst]} { lappend cells [spare_point $inst] }
+}
+set served {}
+make_spare_region spare [spare_box $core] $cells $::spare_logic [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet] NULL served
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -46,6 +60,11 @@ write_db $::tile_build/5_gpl.odb
 # Electrical repair
 # ----------------------------------------------------------------------------
 
+# A fanout limit for repair alone, which neither the SDC nor the kit sets.
+# A BUFx10 left driving 110 loads (place725, on a tile with spares) read
+# 327 ps of slew at FF at sign-off against 320 ps, 315 ps at SS, while the
+# global-route estimate with its 25% margin had passed it.
+set_max_fanout 64 [current_design]
 buffer_ports -inputs -outputs
 repair_design
 detailed_placement

@@ -85,12 +85,17 @@ proc setup_critical {} {
 # ============================================================================
 # Setup at SS
 # ============================================================================
-# Every LVT cell on a failing path becomes SLVT, a round at a time, until no
-# path fails or a round changes nothing.
+# Every LVT cell on a path short of the aim becomes SLVT, a round at a time,
+# until no path is short or a round changes nothing. The aims leave room
+# for a later metal-only change, which can swap no cell (specification,
+# section 12).
+
+set setup_aim 5.0
+set hold_aim  5.0
 
 for {set round 1} {$round <= 8} {incr round} {
     set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 2000 \
-        -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+        -endpoint_path_count 1 -slack_max $setup_aim -sort_by_slack]
     if {![llength $ends]} break
     set changed 0
     foreach path_end $ends {
@@ -98,22 +103,22 @@ for {set round 1} {$round <= 8} {incr round} {
             incr changed [swap $inst L SL]
         }
     }
-    puts [format "eco: setup round %d, %d failing endpoints, %d cells to SLVT" $round [llength $ends] $changed]
+    puts [format "eco: setup round %d, %d endpoints short of %.1f ps, %d cells to SLVT" $round [llength $ends] $setup_aim $changed]
     if {!$changed} break
 }
 
 # ============================================================================
 # Hold at FF
 # ============================================================================
-# SLVT cells on a failing hold path go back to LVT, unless they lie on a
-# path within 60 ps of failing setup at SS.
+# SLVT cells on a hold path short of the aim go back to LVT, unless they
+# lie on a path within 60 ps of failing setup at SS.
 
 # Each search frees the paths of the one before, so the setup-critical cells
 # are collected first.
 for {set round 1} {$round <= 4} {incr round} {
     set critical [setup_critical]
     set ends [find_timing_paths -path_delay min -scenes ff -group_path_count 2000 \
-        -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+        -endpoint_path_count 1 -slack_max $hold_aim -sort_by_slack]
     if {![llength $ends]} break
     set changed 0
     foreach path_end $ends {
@@ -122,7 +127,7 @@ for {set round 1} {$round <= 4} {incr round} {
             incr changed [swap $inst SL L]
         }
     }
-    puts [format "eco: hold round %d, %d failing endpoints, %d cells to LVT" $round [llength $ends] $changed]
+    puts [format "eco: hold round %d, %d endpoints short of %.1f ps, %d cells to LVT" $round [llength $ends] $hold_aim $changed]
     if {!$changed} break
 }
 
@@ -137,11 +142,13 @@ for {set round 1} {$round <= 4} {incr round} {
 # global and detailed router route them again among the others.
 
 # Each search frees the paths of the one before, so pins are kept as
-# database objects at once. Endpoints within 3 ps of a hold miss count as
+# database objects at once. Endpoints within 3 ps of the hold aim count as
 # well, since sign-off extracts the wires again on its own: in run
 # top-route-f it read -2.9 ps at SS where this step's extraction had read
-# +0.8 ps at FF and no miss at SS.
-set hold_margin 3.0
+# +0.8 ps at FF and no miss at SS. An endpoint that holds but has less
+# than 25 ps of setup at SS keeps its margin short of the aim rather than
+# lose setup to a buffer.
+set hold_margin [expr {$hold_aim + 3.0}]
 set endpoints {}
 foreach scene {ss ff} {
     foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 \
@@ -153,6 +160,15 @@ foreach scene {ss ff} {
             }
             puts "eco: port [get_full_name [$path_end pin]] within the hold margin is left as it is"
             continue
+        }
+        if {[$path_end slack] >= 0.0} {
+            set setup [find_timing_paths -path_delay max -scenes ss -to [$path_end pin]]
+            set setup_slack [expr {[llength $setup] ? [sta::time_sta_ui [[lindex $setup 0] slack]] : 1e9}]
+            if {$setup_slack < 25.0} {
+                puts [format "eco: %s left at %.1f ps of hold, with %.1f ps of setup" \
+                    [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]] $setup_slack]
+                continue
+            }
         }
         if {$iterm ni $endpoints} { lappend endpoints $iterm }
     }

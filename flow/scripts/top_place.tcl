@@ -116,6 +116,61 @@ if {$stage eq "gpl"} {
     global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $density
 
     # ========================================================================
+    # Spare cells
+    # ========================================================================
+    # Clusters of the full mix serve the fences, the north band and any
+    # unfenced cell of the west strip. The control's cluster is named under
+    # u_control, so that its flop takes the control's clock branch and scan
+    # run. The sampler table's flop takes aclk, as the table's registers do.
+    # The channels and the east strip get their buffers at the end of
+    # placement, once the buffers that they serve stand there.
+
+    source $::env(SCRIPTS)/spares.tcl
+    set clk_net   [[$block findBTerm clk] getNet]
+    set aclk_net  [[$block findBTerm aclk] getNet]
+    set se_net    [[$block findBTerm scan_en] getNet]
+    set served_logic {}
+
+    set free_cells [dict create]
+    foreach inst [$block getInsts] {
+        if {![spare_counts $inst] || [$inst getGroup] ne "NULL"} continue
+        dict lappend free_cells [region_of $inst] $inst
+    }
+    proc points {insts} { lmap inst $insts { spare_point $inst } }
+
+    foreach region [$block getRegions] {
+        set group [$block findGroup [$region getName]]
+        set members [lmap inst [$group getInsts] { expr {[spare_counts $inst] ? $inst : [continue]} }]
+        set unit [unit_of [[lindex $members 0] getName]]
+        set clock [expr {$unit eq "u_axi_sampler_table" ? $aclk_net : $clk_net}]
+        set box [spare_box [lindex [$region getBoundaries] 0]]
+        make_spare_region $unit/spare $box [points $members] $::spare_logic $clock $se_net $group served_logic
+    }
+
+    set column_box [list [expr {[dict get $column west] / double($dbu)}] [expr {[dict get $column east] / double($dbu)}] \
+        [expr {[dict get $column top] / double($dbu)}]]
+    lassign $column_box column_west column_east column_top
+    lassign [spare_box $core] core_x0 core_y0 core_x1 core_y1
+    # The band's port buffers come at the end of placement, each at its pin,
+    # so the north pins count as cells of the band
+    set north_pins {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            lassign [spare_box [$bpin getBBox]] x0 y0 x1 y1
+            if {$y0 > $column_top} {
+                lappend north_pins [list [expr {($x0 + $x1) / 2.0}] [expr {min(($y0 + $y1) / 2.0, $core_y1)}]]
+            }
+        }
+    }
+    foreach {name box} [list north_band [list $core_x0 $column_top $core_x1 $core_y1] \
+                             west_strip [list $core_x0 $core_y0 $column_west $column_top]] {
+        set cells [expr {[dict exists $free_cells $name] ? [points [dict get $free_cells $name]] : {}}]
+        if {$name eq "north_band"} { lappend cells {*}$north_pins }
+        make_spare_region spare_$name $box $cells $::spare_logic $clk_net $se_net NULL served_logic
+    }
+
+
+    # ========================================================================
     # Scan chains
     # ========================================================================
     # Chains 48 to 54 take the top's clk flops and chain 55 its aclk flops.
@@ -491,6 +546,62 @@ report_stage design
 # at the registers, which ideal clocks leave out.
 repair_timing -setup -repair_tns 100
 repair_hold -hold_margin 10
+
+# ============================================================================
+# Spare buffers
+# ============================================================================
+# The channels and the east strip hold only port, repair, hold and clock
+# buffers, which stand there only now, so their spare buffers and
+# inverters are made here. The clock trunk and the tiles' leaf buffers
+# come with the tree, on the trunk's line in every channel, so that line
+# counts as a cell of each channel. A centre that a logic cluster already
+# serves is left out.
+
+source $::env(SCRIPTS)/spares.tcl
+set served_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match *spare_*_inv_small [$inst getName]]} { lappend served_buffers [spare_point $inst] }
+}
+set free_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![spare_counts $inst] || [$inst getGroup] ne "NULL"} continue
+    dict lappend free_cells [region_of $inst] [spare_point $inst]
+}
+lassign [list [expr {[dict get $column west] / double($dbu)}] [expr {[dict get $column east] / double($dbu)}] \
+    [expr {[dict get $column top] / double($dbu)}]] column_west column_east column_top
+lassign [spare_box $core] core_x0 core_y0 core_x1 core_y1
+set clk_pin [[[lindex $tiles 0] findITerm clk] getBBox]
+set trunk_x [expr {([$clk_pin xMin] + [$clk_pin xMax]) / 2.0 / $dbu}]
+set clk_net [[$block findBTerm clk] getNet]
+set se_net  [[$block findBTerm scan_en] getNet]
+
+set fences {}
+foreach region [$block getRegions] {
+    lappend fences [spare_box [lindex [$region getBoundaries] 0]]
+}
+
+set cells [expr {[dict exists $free_cells east_strip] ? [dict get $free_cells east_strip] : {}}]
+make_spare_region spare_east_strip [list $column_east $core_y0 $core_x1 $column_top] $cells \
+    $::spare_buffers $clk_net $se_net NULL served_buffers
+
+set channel_cells [expr {[dict exists $free_cells channels] ? [dict get $free_cells channels] : {}}]
+set edges {}
+foreach tile $tiles {
+    lappend edges [expr {[[$tile getBBox] yMax] / double($dbu)}] [expr {[[$tile getBBox] yMin] / double($dbu)}]
+}
+lappend edges $core_y0
+set channel 0
+foreach {y1 y0} [lrange $edges 1 end] {
+    if {$y1 - $y0 < 0.5} continue
+    set cells [list [list $trunk_x [expr {($y0 + $y1) / 2.0}]]]
+    foreach cell $channel_cells {
+        if {[lindex $cell 1] >= $y0 && [lindex $cell 1] <= $y1} { lappend cells $cell }
+    }
+    make_spare_region spare_channel_$channel [list $column_west $y0 $column_east $y1] $cells \
+        $::spare_buffers $clk_net $se_net NULL served_buffers $fences
+    incr channel
+}
+
 join_fences
 detailed_placement
 estimate_parasitics -placement

@@ -39,6 +39,7 @@ parser.add_argument("--late-lib", required=True, help="path with {corner}")
 parser.add_argument("--out", required=True)
 parser.add_argument("--threads", default="2")
 parser.add_argument("--timeout", type=int, default=3600)
+parser.add_argument("--probe", choices=("double_read",), help="a failure case: one tile's parasitics read twice")
 args = parser.parse_args()
 out = pathlib.Path(args.out)
 
@@ -166,10 +167,21 @@ def body():
     report = [f"{'scope':5} {'corner':6} {'clock':5} {'flops':>6} {'insertion':>9} {'skew':>6} {'port_spread':>11}"]
     for scope in SCOPES:
         for corner in CORNERS:
+            # The registers at the mean arrival come from a session of their
+            # own, so that the main one reads each parasitics file once
             env = dict(corner_files(corner), OWN_SCOPE=scope, OWN_CORNER=corner, OWN_OUT=str(out),
                        OWN_THREADS=args.threads)
+            if args.probe:
+                env["OWN_PROBE"] = args.probe
+            reference = out / f"reference_{scope}_{corner}.txt"
             own.run(["sta", "-no_init", "-exit", str(SCRIPTS / "clock_tree.tcl")],
-                    out / f"clock_tree_{scope}_{corner}.log", args.timeout, env=env)
+                    out / f"clock_tree_{scope}_{corner}_reference.log", args.timeout,
+                    env=dict(env, OWN_REFERENCE_OUT=str(reference)))
+            clocks = sorted(line.split()[0] for line in reference.read_text().splitlines())
+            if clocks != (["clk"] if scope == "tile" else ["aclk", "clk"]):
+                raise own.CannotRun(f"{reference} names the clocks {clocks}")
+            own.run(["sta", "-no_init", "-exit", str(SCRIPTS / "clock_tree.tcl")],
+                    out / f"clock_tree_{scope}_{corner}.log", args.timeout, env=dict(env, OWN_REFERENCE_IN=str(reference)))
 
             # Per clock: the longest late arrival is the insertion delay. Skew
             # and port registers take the midpoint of early and late arrival,

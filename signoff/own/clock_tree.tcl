@@ -52,11 +52,22 @@ proc read_scope_parasitics {scope} {
 # counted once, by the chip.
 set ::sdc_driving_cell {}
 
-# The port delays need the parasitics, and the SDC's loads count only once
-# the parasitics are read again.
-read_scope_parasitics $scope
+# The registers at the mean arrival, from which the port delays count, need
+# the parasitics, and the SDC's loads count only for parasitics read after
+# it. A session of its own therefore reads the parasitics first and writes
+# those registers out, and the main session takes them and reads each
+# parasitics file once, after the SDC.
+if {[info exists ::env(OWN_REFERENCE_OUT)]} {
+    read_scope_parasitics $scope
+    read_constraints $sdc func 1
+    puts "reference registers of scope $scope at $::corner written to $::env(OWN_REFERENCE_OUT)"
+    exit
+}
 read_constraints $sdc func 1
 read_scope_parasitics $scope
+if {$scope eq "flat"} {
+    read_again_probe [lindex [tile_instances] 0]
+}
 
 set flops [flop_clock_pins [sta::top_instance]]
 if {$scope eq "flat"} {

@@ -29,6 +29,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--threads", default="2")
 parser.add_argument("--jobs", type=int, default=1, help="sta sessions at once")
 parser.add_argument("--timeout", type=int, default=3600)
+parser.add_argument("--probe", choices=("double_read",), help="a failure case: one tile's parasitics read twice")
 args = parser.parse_args()
 out = pathlib.Path(args.out)
 
@@ -90,25 +91,45 @@ def group_of(pin):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def sessions(corner):
-    """The sta runs of one corner: slack and paths in each mode, then the
-    tile pins flat and on the views with the ports against the ideal edge."""
+def reference_file(corner, mode):
+    return out / f"reference_{corner}_{mode}.txt"
+
+
+def sessions(corner, phase):
+    """The sta runs of one corner. First the registers at the mean arrival
+    in each mode; then slack and paths in each mode, and the tile pins flat
+    and on the views with the ports against the ideal edge."""
     env = dict(corner_files(corner), OWN_CORNER=corner, OWN_OUT=str(out), OWN_CLOCKS=args.clocks,
                OWN_THREADS=args.threads)
-    runs = [("flat_timing", f"{corner}_{mode}", dict(env, OWN_PART="slack", OWN_MODE=mode)) for mode in MODES]
+    if args.probe:
+        env["OWN_PROBE"] = args.probe
+    if phase == "reference":
+        return [("flat_timing", f"{corner}_{mode}_reference",
+                 dict(env, OWN_PART="reference", OWN_MODE=mode, OWN_REFERENCE_OUT=str(reference_file(corner, mode))))
+                for mode in MODES]
+    runs = [("flat_timing", f"{corner}_{mode}",
+             dict(env, OWN_PART="slack", OWN_MODE=mode, OWN_REFERENCE_IN=str(reference_file(corner, mode))))
+            for mode in MODES]
     runs.append(("flat_timing", f"{corner}_pins", dict(env, OWN_PART="pins", OWN_PORT_DELAYS="edge")))
     runs.append(("liberty_timing", corner, dict(env, OWN_PORT_DELAYS="edge")))
     return runs
 
 
 def run_all():
-    runs = [run for corner in CORNERS for run in sessions(corner)]
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = [pool.submit(own.run, ["sta", "-no_init", "-exit", str(SCRIPTS / f"{script}.tcl")],
-                               out / f"{script}_{label}.log", args.timeout, env=env)
-                   for script, label, env in runs]
-        for future in futures:
-            future.result()
+    for phase in ("reference", "timing"):
+        runs = [run for corner in CORNERS for run in sessions(corner, phase)]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            futures = [pool.submit(own.run, ["sta", "-no_init", "-exit", str(SCRIPTS / f"{script}.tcl")],
+                                   out / f"{script}_{label}.log", args.timeout, env=env)
+                       for script, label, env in runs]
+            for future in futures:
+                future.result()
+        if phase == "reference" and args.clocks == "propagated":
+            for corner in CORNERS:
+                for mode in MODES:
+                    clocks = [line.split()[0] for line in reference_file(corner, mode).read_text().splitlines()]
+                    if sorted(clocks) != ["aclk", "clk"]:
+                        raise own.CannotRun(f"{reference_file(corner, mode)} names the clocks {clocks}, not clk and aclk")
 
 
 def body():

@@ -5,7 +5,8 @@
 source [file dirname [info script]]/own_timing.tcl
 
 # The slack part times one mode and writes its worst paths. The pins part
-# times func mode for the comparison with the tile views.
+# times func mode for the comparison with the tile views. The reference
+# part finds the registers at the mean arrival for the slack part.
 set part $::env(OWN_PART)
 set mode [expr {$part eq "pins" ? "func" : $::env(OWN_MODE)}]
 set path_count 10
@@ -27,11 +28,20 @@ proc read_flat_parasitics {tiles} {
     }
 }
 
-# The port delays need the parasitics, and the SDC's loads count only once
-# the parasitics are read again.
-read_flat_parasitics $tiles
+# The registers at the mean arrival, from which the port delays count, need
+# the parasitics, and the SDC's loads count only for parasitics read after
+# it. A session of its own therefore reads the parasitics first and writes
+# those registers out, and the others take them and read each parasitics
+# file once, after the SDC.
+if {$part eq "reference"} {
+    read_flat_parasitics $tiles
+    read_constraints $::env(OWN_TOP_SDC) $mode [propagated_clocks]
+    puts "flat reference registers of $mode at $::corner written to $::env(OWN_REFERENCE_OUT)"
+    exit
+}
 read_constraints $::env(OWN_TOP_SDC) $mode [propagated_clocks]
 read_flat_parasitics $tiles
+read_again_probe [lindex $tiles 0]
 
 # ----------------------------------------------------------------------------
 # Worst slack and paths

@@ -9,10 +9,9 @@ read_liberty $::env(OWN_TILE_LIB)
 read_verilog $::env(OWN_TOP_NETLIST)
 link_design matsu_tfu
 
-# The port delays need the parasitics, and the SDC's loads count only once
-# the parasitics are read again.
+# The port delays count from the ideal edge here, so the parasitics are
+# read once, after the SDC, whose loads count only then
 set tiles [tile_instances]
-read_parasitics $::env(OWN_TOP_SPEF)
 read_constraints $::env(OWN_TOP_SDC) func [propagated_clocks]
 read_parasitics $::env(OWN_TOP_SPEF)
 

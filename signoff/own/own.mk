@@ -55,17 +55,17 @@ OWN_TIMING_ARGS = --tile-netlist $(OWN_TILE_NETLIST) --top-netlist $(OWN_TOP_NET
 # ----------------------------------------------------------------------------
 
 OWN_CHECKS = slvt-share outline x-after-reset scan-shift clock-tree flat-timing liberty-views ir-spread \
-             array power-corners
+             array power-corners spares
 
-.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-placed-views
+.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-placed-views own-clock-tree-probe own-flat-timing-probe
 
-# Every check runs, and the target fails if any of them failed
+# Every check runs, OWN_PARALLEL of them at once, each with its output in
+# one piece, and the target fails if any of them failed
+OWN_PARALLEL ?= 1
+
 own-checks:
-	@status=0; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-$$check || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(OWN_PARALLEL) --output-sync=target \
+	  $(addprefix own-,$(OWN_CHECKS))
 
 own-slvt-share:
 	$(PYTHON) $(OWN_SCRIPTS)/slvt_share.py --tile-netlist $(OWN_TILE_NETLIST) --top-netlist $(OWN_TOP_NETLIST)
@@ -73,6 +73,20 @@ own-slvt-share:
 own-outline:
 	$(PYTHON) $(OWN_SCRIPTS)/outline.py --tile-odb $(OWN_TILE_ODB) --top-odb $(OWN_TOP_ODB) \
 	  --targets $(OWN_TARGETS) --out $(OWN_OUT)/outline
+
+own-spares:
+	$(PYTHON) $(OWN_SCRIPTS)/spares.py --tile-odb $(OWN_TILE_ODB) --top-odb $(OWN_TOP_ODB) \
+	  --out $(OWN_OUT)/spares --timeout $(OWN_TIMEOUT)
+
+# The check's failure cases: one copy of each database without a spare
+# cluster, one with a spare gate's input cut from its tie. The target fails
+# unless the check fails on both, each for its own fault.
+OWN_SPARES_PROBE_LEVELS ?= tfu_lane
+
+.PHONY: own-spares-probe
+own-spares-probe:
+	$(PYTHON) $(OWN_SCRIPTS)/spares.py --tile-odb $(OWN_TILE_ODB) --top-odb $(OWN_TOP_ODB) --probe \
+	  --levels $(OWN_SPARES_PROBE_LEVELS) --out $(OWN_OUT)/spares --timeout $(OWN_TIMEOUT)
 
 own-x-after-reset:
 	$(PYTHON) $(OWN_SCRIPTS)/x_after_reset.py --rtl $(OWN_RTL) --icg-model $(OWN_ICG_MODEL) \
@@ -84,12 +98,21 @@ own-scan-shift:
 
 own-clock-tree:
 	$(PYTHON) $(OWN_SCRIPTS)/clock_tree.py $(OWN_TIMING_ARGS) --tile-sdc $(OWN_TILE_SDC) --top-sdc $(OWN_TOP_SDC) \
-	  --early-lib '$(OWN_TOP_LIB:.lib=_early.lib)' --late-lib '$(OWN_TOP_LIB:.lib=_late.lib)' --out $(OWN_OUT)/clock_tree
+	  --early-lib '$(OWN_TOP_LIB:.lib=_early.lib)' --late-lib '$(OWN_TOP_LIB:.lib=_late.lib)' --out $(OWN_OUT)/clock_tree $(OWN_PROBE_ARGS)
 
 # OWN_JOBS sta sessions run at once, each with OWN_THREADS threads
 own-flat-timing:
 	$(PYTHON) $(OWN_SCRIPTS)/flat_timing.py $(OWN_TIMING_ARGS) --sdc $(OWN_TOP_SDC) --clocks $(OWN_CLOCKS) \
-	  --jobs $(or $(OWN_JOBS),1) --out $(OWN_OUT)/flat_timing
+	  --jobs $(or $(OWN_JOBS),1) --out $(OWN_OUT)/flat_timing $(OWN_PROBE_ARGS)
+
+# The failure cases of the two checks above: the first tile's parasitics
+# read a second time in the flat sessions. Each target fails unless its
+# check does.
+own-clock-tree-probe own-flat-timing-probe: own-%-probe:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-$* OWN_BUILD=$(OWN_BUILD)/probe \
+	    OWN_PROBE_ARGS=--probe=double_read; then \
+	  echo "$*: passed with a tile's parasitics read twice"; exit 1; \
+	else echo "$*: failed with a tile's parasitics read twice, as it must"; fi
 
 own-liberty-views:
 	$(PYTHON) $(OWN_SCRIPTS)/liberty_views.py --tile-netlist $(OWN_TILE_NETLIST) --top-netlist $(OWN_TOP_NETLIST) \

@@ -53,6 +53,19 @@ proc read_constraints {file mode propagated} {
             default { error "OWN_PORT_DELAYS must be mean or edge, not '$::env(OWN_PORT_DELAYS)'" }
         }
     }
+    # Registers nearest the mean arrival, taken from an earlier session
+    if {[info exists ::env(OWN_REFERENCE_IN)]} {
+        set ::sdc_reference_pins [dict create]
+        set stream [open $::env(OWN_REFERENCE_IN)]
+        foreach line [split [string trim [read $stream]] "\n"] {
+            if {$line eq ""} continue
+            if {[llength $line] != 2} {
+                error "$::env(OWN_REFERENCE_IN): unparsed line '$line'"
+            }
+            dict set ::sdc_reference_pins {*}$line
+        }
+        close $stream
+    }
     sta::redirect_string_begin
     set failed [catch {read_sdc $file} message]
     set log [sta::redirect_string_end]
@@ -72,6 +85,25 @@ proc read_constraints {file mode propagated} {
     # 18 ps off flat and crashed sta, so the edge convention times it too.
     if {$edge} {
         sta::worst_slack_cmd max
+    }
+
+    # Registers that the SDC took at the mean arrival, for a later session
+    if {[info exists ::env(OWN_REFERENCE_OUT)]} {
+        set stream [open $::env(OWN_REFERENCE_OUT) w]
+        foreach key [lsort [array names ::clock_arrival::chosen]] {
+            set cut [string first , $key]
+            puts $stream [list [string range $key 0 [expr {$cut - 1}]] [string range $key [expr {$cut + 1}] end]]
+        }
+        close $stream
+    }
+}
+
+# A tile's parasitics read a second time by instance, which adds its wires
+# to the nets again: the failure case of the checks that read them once
+proc read_again_probe {tile} {
+    if {[info exists ::env(OWN_PROBE)] && $::env(OWN_PROBE) eq "double_read"} {
+        puts "probe: [get_full_name $tile] parasitics read a second time"
+        read_parasitics $::env(OWN_TILE_SPEF) -path [get_full_name $tile]
     }
 }
 

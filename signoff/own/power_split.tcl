@@ -12,7 +12,8 @@
 # flops in pipeline order, the first unit to reach it taking it. One map
 # serves all sixteen tiles, whose netlist is one. Top cells: per region by
 # the first part of their name (slices, sampler table, control), the clock
-# network, and the rest (port and repair buffers).
+# network, and the rest (port and repair buffers). Spare cells, their tie
+# cells and flops form a group of their own at both levels.
 #
 # Glitches are left out: the activity comes from a zero-delay netlist run.
 
@@ -53,7 +54,9 @@ foreach unit $order { dict set flops_of $unit {} }
 set flops 0
 foreach cell [leaf_children $tile0] {
     set local [get_name $cell]
-    if {[is_clock_cell $cell]} {
+    if {[string match spare_* $local]} {
+        dict set unit_of $local spares
+    } elseif {[is_clock_cell $cell]} {
         dict set unit_of $local clock
     } elseif {[is_flop $cell]} {
         set unit [flop_unit $local]
@@ -137,7 +140,9 @@ foreach tile $tiles {
 foreach cell [leaf_children [sta::top_instance]] {
     set name [get_name $cell]
     set power [sta::instance_power $cell $scene]
-    if {[is_clock_cell $cell]} {
+    if {[regexp {(^|/)spare_} $name]} {
+        set group "spares"
+    } elseif {[is_clock_cell $cell]} {
         set group "clock"
     } elseif {[regexp {^g_sample\[\d+\]\.u_slice/} $name]} {
         set group [expr {[is_flop $cell] ? "slices flops" : "slices logic"}]

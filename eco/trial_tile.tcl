@@ -1,0 +1,115 @@
+# ============================================================================
+# trial_tile.tcl: metal-only trial change on the routed tile
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/tile_load.tcl
+source $::env(FLOW_SCRIPTS)/tile_checks.tcl
+
+read_corners {ss ff}
+read_db $::env(TRIAL_START)
+set ::clock_tree_built 1
+read_tile_sdc
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(TRIAL_SPEF)
+}
+set_kit_rc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} { return [expr {$value / double($::dbu)}] }
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# ----------------------------------------------------------------------------
+# Net
+# ----------------------------------------------------------------------------
+# The pair goes ahead of one load of a data net near the middle cluster:
+# a two-pin net whose driver and load both lie within 10 um of the
+# cluster's small inverter, with 150 ps of setup and 50 ps of hold on that
+# load, so that the pair's 20 to 30 ps cost nothing.
+
+set cluster spare_5
+set first  [$block findInst ${cluster}_inv_small]
+set second [$block findInst ${cluster}_inv_large]
+if {$first eq "NULL" || $second eq "NULL"} {
+    error "trial: no spare inverters in $cluster"
+}
+lassign [centre $first] cx cy
+
+set chosen ""
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 2} continue
+    set driver ""
+    set load ""
+    foreach iterm $iterms {
+        if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { set load $iterm }
+    }
+    if {$driver eq "" || $load eq ""} continue
+    set load_master [[[$load getInst] getMaster] getName]
+    if {[regexp {^(SDF|ICG|TIE)} $load_master] || [[$load getMTerm] getName] in {CLK SE SI}} continue
+    set near 1
+    foreach iterm [list $driver $load] {
+        lassign [centre [$iterm getInst]] x y
+        if {abs($x - $cx) + abs($y - $cy) > 10.0} { set near 0 }
+    }
+    if {!$near} continue
+    set pin [sta::find_pin [$load getName]]
+    set setup [get_property $pin slack_max]
+    set hold  [get_property $pin slack_min]
+    if {$setup < 150.0 || $hold < 50.0} continue
+    set chosen $load
+    puts [format "trial: %s, load %s, setup %.1f ps, hold %.1f ps" [$net getName] [$load getName] $setup $hold]
+    break
+}
+if {$chosen eq ""} {
+    error "trial: no net near $cluster meets the slack margins"
+}
+
+# ----------------------------------------------------------------------------
+# Change
+# ----------------------------------------------------------------------------
+# The inverters leave their tie nets and take the load: net, inv_small,
+# inv_large, load. Only connections change, so the base layers stay.
+
+global_route -start_incremental
+set net [$chosen getNet]
+foreach inst [list $first $second] {
+    $inst setDoNotTouch 0
+    set input [$inst findITerm A]
+    set tie [$input getNet]
+    $tie setDoNotTouch 0
+    $input disconnect
+}
+set middle [odb::dbNet_create $block trial_pair_middle]
+set output [odb::dbNet_create $block trial_pair_output]
+$chosen disconnect
+[$first findITerm A] connect $net
+[$first findITerm Y] connect $middle
+[$second findITerm A] connect $middle
+[$second findITerm Y] connect $output
+$chosen connect $output
+if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set started [clock seconds]
+detailed_route -output_drc $::tile_reports/trial_drc.rpt -verbose 1
+set violations 0
+if {[file exists $::tile_reports/trial_drc.rpt]} {
+    set stream [open $::tile_reports/trial_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+}
+puts "trial: detailed route [expr {[clock seconds] - $started}] s, $violations violations"
+if {$violations || ![design_is_routed]} {
+    error "trial: routing left $violations violations or open nets"
+}
+check_legal
+write_db $::tile_build/9_route.odb
