@@ -387,6 +387,37 @@ def case_reset():
     return case
 
 
+def symmetric_quad(rng, table):
+    """Well-formed quad whose four samples carry the same fields in every footprint."""
+    probes = weighted_choice(rng, PROBE_WEIGHTS[:3])
+    trilinear = rng.randrange(2) == 1
+    sampler = rng.choice([i for i in range(model.ENTRIES) if bool(table[i] >> 2 & 1) == trilinear])
+    steps = trilinear_steps(probes) if trilinear else bilinear_steps(probes)
+    data = TextureData(rng, table[sampler] & 3, rng.randrange(4) == 0)
+    drawn = {}
+
+    def shared(name, draw):
+        def value(sample, level, probe, index):
+            if (name, index) not in drawn:
+                drawn[name, index] = draw(level, probe)
+            return drawn[name, index]
+        return value
+
+    return build_quad(rng, steps, sampler, probes, shared("texels", data.slots),
+                      frac_u=shared("frac_u", lambda *_: random_fraction(rng)),
+                      frac_v=shared("frac_v", lambda *_: random_fraction(rng)),
+                      lod=shared("lod", lambda *_: random_fraction(rng)),
+                      depth_ref=shared("depth_ref", lambda *_: data.reference()))
+
+
+def case_symmetric():
+    rng = random.Random(0x5177)
+    case = Case("symmetric", MIX_TABLE)
+    for _ in range(160):
+        case.add(symmetric_quad(rng, MIX_TABLE))
+    return case
+
+
 def race_sequence(rng):
     """Steps of one to four footprints, well formed for a trilinear or a bilinear entry."""
     return rng.choice((
@@ -948,6 +979,21 @@ def case_malformed():
                             depth_ref=lambda sample, *_, data=data: data[sample].reference(),
                             later_fields=True),
                  "random")
+
+    # Probe 0 repeated after a footprint whose X alone sets XA. With X = 0 the
+    # second term lands 4 places up (D32F) or 113 (RGBA16F) and saturates.
+    # Sample 2 holds one live D32F texel with g = 64, so X = 1 and its term fits.
+    def saturation_after_zero(sample, level, probe, index):
+        if sample % 2:
+            return uniform(0 if index == 0 else halves(pow2(-24) * (sample + 2)))
+        if index == 0:
+            return [depth(0x00000040 if sample == 2 and slot == 2 else 0, 0x8000_0000 * slot)
+                    for slot in range(SLOTS)]
+        return uniform(depth(single(Fraction(3, 2) * pow2(-123)), 0xFFFF_FFFF))
+    for frac_u, frac_v in ((0, 0), (37, 200), (255, 255)):
+        case.add(build_quad(rng, [(0, 0), (0, 0)], [4, 1, 4, 1], 0, saturation_after_zero,
+                            frac_u=frac_u, frac_v=frac_v, lod=0),
+                 f"probe 0 repeated after a footprint that sets XA, fractions {frac_u} and {frac_v}")
     return case
 
 
@@ -965,6 +1011,7 @@ BUILDERS = {
     "race":      case_race,
     "default":   case_default,
     "reset":     case_reset,
+    "symmetric": case_symmetric,
 }
 
 

@@ -20,7 +20,8 @@ ONE_HALF = 0x3FC00000
 HDR_PAIR = 0x3F002000
 WHITE    = 2**64 - 1
 
-CASE_NAMES = ("bilinear", "trilinear", "mix", "numeric", "compare", "malformed", "race", "default", "reset")
+CASE_NAMES = ("bilinear", "trilinear", "mix", "numeric", "compare", "malformed", "race", "default", "reset",
+              "symmetric")
 
 # ============================================================================
 # Helpers
