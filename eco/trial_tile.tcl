@@ -77,12 +77,14 @@ if {$chosen eq ""} {
 
 global_route -start_incremental
 set net [$chosen getNet]
+set touched [list $net]
 foreach inst [list $first $second] {
     $inst setDoNotTouch 0
     set input [$inst findITerm A]
     set tie [$input getNet]
     $tie setDoNotTouch 0
     $input disconnect
+    lappend touched $tie
 }
 set middle [odb::dbNet_create $block trial_pair_middle]
 set output [odb::dbNet_create $block trial_pair_output]
@@ -92,7 +94,10 @@ $chosen disconnect
 [$second findITerm A] connect $middle
 [$second findITerm Y] connect $output
 $chosen connect $output
-if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# The tie nets' wires still end on the inputs that left them
+foreach each $touched {
+    if {[$each getWire] ne "NULL"} { odb::dbWire_destroy [$each getWire] }
+}
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
