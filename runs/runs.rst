@@ -818,10 +818,54 @@ Records of the runs that decided something are listed below the table.
      - 0
      - 22,001
      - 3,680
+   * - tile-route-s
+     - 3668b51 without the tie nets' names; spares, first try
+     - sign-off: SIGNOFF FAIL (tie cell and tie net of one name; slew
+       327.0 ps at FF on a 110-load net)
+     - 7.5
+     - 0
+     - 6.4
+     - 0
+     - 0
+     - 20,451
+     - 2,771
+   * - top-place-az
+     - 3668b51 without the band's pins and the fence rule; tile-route-s's
+       views, scratch folder
+     - placement; own check spares fails (north band, channel cluster in
+       the control's fence)
+     - -0.1
+     - -0.2
+     - 10.3
+     - n/a
+     - n/a
+     - 20,888
+     - 3,424
+   * - top-grt-ax
+     - as top-place-az; tile-route-s's views
+     - global route, stopped on 3 of overflow on M3
+     - -36.2
+     - -1,676
+     - 1.7
+     - 3
+     - n/a
+     - 23,240
+     - 3,772
+   * - tile-route-t
+     - 3668b51 (spares, tie nets ``_tied``, fanout 64 at placement)
+     - sign-off: SIGNOFF PASS, 28 checks
+     - 17.7
+     - 0
+     - 6.8
+     - 0
+     - 0
+     - 20,493
+     - 2,779
 
 Records:
 
 - first-synthesis.rst: cell count at the first synthesis and the lane count.
+- spares.rst: spare cells at both levels, ahead of release 1.3.
 - tile-place.rst: the tile's first placement.
 - top-place.rst: the top's first placement on the tile's views.
 - tfu_lane-route.rst: the tile's clock tree, routes (a) and (b) and its
