@@ -433,3 +433,63 @@ covered in release 1.2.
        the aim is met by ``power_corners`` (11.2% below release 1.1 at
        TT), and release 1.2 is tagged from that build. The earlier builds
        (sections 3, 6 and 8 of that record) were not tagged.
+
+4. Spare cells
+==============
+
+A reading of the plan for release 1.3, which adds spare cells for a later
+fix in metal only, gave the findings below. The cover names the test or
+run that covers each, so far as it has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Finding
+     - Fix
+     - Cover
+   * - J1
+     - The routed tile of release 1.2 fills its held core to 61.7%, and
+       the floorplan target bounds it at 62%, so spares of about 1% would
+       fail the target.
+     - The 56 to 62% range is judged on the logic alone, and the
+       utilization with spares, taps and tie cells is reported beside it
+       (Matsu-TFU specification, sections 6.2 and 12.2).
+     - ``check_targets.py`` on run tile-route-t: logic 61.9%, 62.7% with
+       spares, taps and ties; CI's target check on the placed tile.
+   * - J2
+     - The top closes at +0.4 ps of setup only by threshold swaps, which
+       a metal-only change cannot make, and a trial on the tile alone
+       would not show it.
+     - The top's ECO aims at +5 ps of setup at SS and +5 ps of hold at
+       FF (specification, section 12.3), and the trial is made at both
+       levels.
+     - Not yet covered: the top with spares has not reached its ECO, and
+       only the tile's trial has been run (``runs/spares.rst``,
+       section 3).
+   * - J3
+     - The top's ``repair_tie_fanout`` would stop on a dont_touch spare
+       gate (ODB-0370).
+     - Spare gates, their tie cells and tie nets are dont_touch, which
+       the command passes by.
+     - The top's placement of runs top-place-az and top-route-az ran
+       ``repair_tie_fanout`` on every tie cell kind with the spares in
+       place.
+   * - J4
+     - Spares beside the control's fence would stand in the channel, with
+       their flop on a far sink of the root's channel.
+     - The control's cluster stands in its fence, named under
+       ``u_control``, and buffer clusters move out of any fence.
+     - Own check ``spares`` on run top-route-az's placement: every spare
+       in its region, the control's flop on ``clk_control_branch``'s
+       sinks; it found a channel cluster in the control's fence in run
+       top-place-az before the fix.
+   * - J5
+     - A bench run for each surviving mutant would take the bench past
+       twelve runs.
+     - Each survivor is killed by a case read by an existing run, or
+       stands with a committed comparison.
+     - ``tb/runs.txt`` keeps eleven runs; ``tb/README.rst``, section 5,
+       names the run or comparison for each mutant. Tile mutant 23 is
+       still a survivor.
