@@ -451,18 +451,21 @@ over AXI4-Lite from cycle *B* + 1 and sends the first footprint once
 The scan ports are ``scan_en``, ``scan_in[55:0]`` and ``scan_out[55:0]``
 (Matsu-TFU interface, section 2.1). Each chain starts on the ``scan_in``
 bit of its index and ends on the ``scan_out`` bit of the same index. The
-56 chains hold all 37,826 flops of the macro, as the own check
-``scan_shift`` measured them, and are listed below.
+56 chains hold all 38,595 flops of the macro, the 209 spare flops among
+them, as the flow stitched them in runs tile-route-t and top-route-az.
+Release 1.2's own check ``scan_shift`` counted 38,386 flops. The chains
+are listed below.
 
 ============== =============================== ====== ======== ==========
 Chains         Flops of                        Length Clock    Output
 ============== =============================== ====== ======== ==========
-3\ *i*,        Tile *i*, first and second      680    ``clk``  As shifted
-3\ *i* + 1     third of its width                              in
-3\ *i* + 2     Tile *i*, last third            679    ``clk``  Inverted
-48 to 54       Top                             731    ``clk``  Inverted
-55             Top, AXI slave and sampler      85     ``aclk`` Inverted
-               table
+3\ *i* to      Tile *i*, each a third of its   695    ``clk``  Inverted
+3\ *i* + 2     width
+48 to 53       Top                             736    ``clk``  As shifted
+                                                               in
+54             Top                             733    ``clk``  Inverted
+55             Top, AXI slave and sampler      86     ``aclk`` As shifted
+               table                                           in
 ============== =============================== ====== ======== ==========
 
 Every flop is an SDFHx1, whose output is inverted, so a chain of *n* flops
@@ -609,12 +612,13 @@ were open in it or were not checked at all.
   of a level's pins in run top-route-ay, listed by the check) take the timer's propagated
   activity instead (section 10.1).
 - Electromigration in the M9 pins was not measured.
-- Sign-off's mutants pass at both levels, but mutants 13, 16, 19, 23 and
-  110 of the tile and 22, 94 and 101 of the top survive (runs tile-route-r
-  and top-route-ay): terms in the unpack, the weighted sum's recoding,
-  the probe accumulator and the rounding's residue flag, and reset terms
-  of the blend and of the slices' and tiles' clock gate enables. No test
-  has yet been written that kills them.
+- Sign-off's mutants pass at both levels. Of the survivors of runs
+  tile-route-r and top-route-ay, tile 13, 16 and 110 and top 94 and 101
+  are now killed by the bench, and tile 19 and top 22 stand as
+  equivalent by committed comparisons. Tile mutant 23 survives: it
+  changes ``res_data`` only while ``res_valid`` is low, inside a core
+  reset that cuts a quad, a value that the interface does not define
+  (bench README, section 5).
 - The stand-alone SDC files were read back in OpenSTA only.
 
 13. Spare cells and metal-only changes

@@ -23,7 +23,15 @@ trial-tile:
 	@test -s $(TILE_BUILD)/final.odb && test -s $(TILE_BUILD)/final.spef \
 	    || { echo "trial: no routed tile in $(TILE_BUILD)"; exit 1; }
 	rm -rf $(TRIAL_TILE) && mkdir -p $(TRIAL_TILE)/logs $(TRIAL_TILE)/reports
-	$(call trial_tile_stage,trial,eco/trial_tile.tcl)
+	@for try in 1 2 3 4; do \
+	    if $(TRIAL_TILE_ENV) /usr/bin/time -f 'trial %e s %M kB' -o $(TRIAL_TILE)/logs/trial.time \
+	        openroad -no_init -no_splash -exit eco/trial_tile.tcl > $(TRIAL_TILE)/logs/trial.log 2>&1; then break; fi; \
+	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TRIAL_TILE)/logs/trial.log | head -n 1); \
+	    if [ -z "$$pin" ] || [ $$try = 4 ]; then tail -n 30 $(TRIAL_TILE)/logs/trial.log; exit 1; fi; \
+	    cp $(TRIAL_TILE)/logs/trial.log $(TRIAL_TILE)/logs/trial.try$$try.log; \
+	    echo "trial: try $$try stopped with DRT-1231 on $$pin, whose net is rerouted in the next"; \
+	    echo "$$pin" >> $(TRIAL_TILE)/reports/trial_access.txt; \
+	done
 	$(call trial_tile_stage,final,$(TILE_SCRIPTS)/tile_final.tcl)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_KIT)/KLayout/asap7.lyt \
 	    --output $(TRIAL_REAL)/final.lyt --lef-files $(TILE_LEFS) --reference-dir $(TRIAL_REAL)

@@ -94,6 +94,21 @@ $chosen disconnect
 [$second findITerm A] connect $middle
 [$second findITerm Y] connect $output
 $chosen connect $output
+# A pin that an earlier try's router found without an access point
+# (DRT-1231) has its net rerouted as well
+if {[file exists $::tile_reports/trial_access.txt]} {
+    set stream [open $::tile_reports/trial_access.txt]
+    foreach name [split [string trim [read $stream]] "\n"] {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "trial: no net on the pin $name"
+        }
+        lappend touched [$iterm getNet]
+        puts "trial: $name rerouted too"
+    }
+    close $stream
+}
+
 # The tie nets' wires still end on the inputs that left them
 foreach each $touched {
     if {[$each getWire] ne "NULL"} { odb::dbWire_destroy [$each getWire] }
