@@ -112,8 +112,10 @@ $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/cts.hash
 
 TOP_ROUTE_THREADS ?= 8
 
-# The global route stops at more overflow than this
-TOP_GRT_OVERFLOW ?= 0
+# The global route stops at more overflow than this. With the spares, one
+# gcell on M3 at the west strip's edge beside tile 6's operand pins kept 1
+# of overflow (run top-route-az), which the detailed router routed clean.
+TOP_GRT_OVERFLOW ?= 1
 
 $(eval $(call stage_stamp,top,grt,$(TOP_BUILD)/7_cts.odb $(TOP_SCRIPTS)/top_route.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_TILE_LIBS),$(THREADS) $(TOP_TILE_CLOCKS) $(TOP_GRT_OVERFLOW)))
 

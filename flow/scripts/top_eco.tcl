@@ -141,15 +141,15 @@ for {set round 1} {$round <= 4} {incr round} {
 # legalized among the cells, the touched nets lose their wires, and the
 # global and detailed router route them again among the others.
 
-# Each search frees the paths of the one before, so pins are kept as
-# database objects at once. Endpoints within 3 ps of the hold aim count as
+# Each search frees the paths of the one before, so pins and slacks are
+# kept at once and the setup of each endpoint is read after the search. Endpoints within 3 ps of the hold aim count as
 # well, since sign-off extracts the wires again on its own: in run
 # top-route-f it read -2.9 ps at SS where this step's extraction had read
 # +0.8 ps at FF and no miss at SS. An endpoint that holds but has less
 # than 25 ps of setup at SS keeps its margin short of the aim rather than
 # lose setup to a buffer.
 set hold_margin [expr {$hold_aim + 3.0}]
-set endpoints {}
+set candidates {}
 foreach scene {ss ff} {
     foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 \
                           -endpoint_path_count 1 -slack_max $hold_margin] {
@@ -161,17 +161,21 @@ foreach scene {ss ff} {
             puts "eco: port [get_full_name [$path_end pin]] within the hold margin is left as it is"
             continue
         }
-        if {[$path_end slack] >= 0.0} {
-            set setup [find_timing_paths -path_delay max -scenes ss -to [$path_end pin]]
-            set setup_slack [expr {[llength $setup] ? [sta::time_sta_ui [[lindex $setup 0] slack]] : 1e9}]
-            if {$setup_slack < 25.0} {
-                puts [format "eco: %s left at %.1f ps of hold, with %.1f ps of setup" \
-                    [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]] $setup_slack]
-                continue
-            }
-        }
-        if {$iterm ni $endpoints} { lappend endpoints $iterm }
+        lappend candidates [list $iterm [$path_end pin] [sta::time_sta_ui [$path_end slack]]]
     }
+}
+set endpoints {}
+foreach candidate $candidates {
+    lassign $candidate iterm pin hold
+    if {$iterm in $endpoints} continue
+    if {$hold >= 0.0} {
+        set setup [get_property $pin slack_max]
+        if {$setup < 25.0} {
+            puts [format "eco: %s left at %.1f ps of hold, with %.1f ps of setup" [$iterm getName] $hold $setup]
+            continue
+        }
+    }
+    lappend endpoints $iterm
 }
 
 # Slew: report lines 'pin limit slew slack (VIOLATED)', loads grouped by net
