@@ -465,9 +465,10 @@ run that covers each, so far as it has been run.
      - The top's ECO aims at +5 ps of setup at SS and +5 ps of hold at
        FF (specification, section 12.3), and the trial is made at both
        levels.
-     - Not yet covered: the top with spares has not reached its ECO, and
-       only the tile's trial has been run (``runs/spares.rst``,
-       section 3).
+     - Run top-route-az's ECO reaches +6.5 ps of setup and +7.1 ps of
+       hold on its own extraction, +6.2 and +8.2 ps at its final stage;
+       sign-off has not been run on it. Only the tile's trial has been
+       run (``runs/spares.rst``, sections 2.3 and 3).
    * - J3
      - The top's ``repair_tie_fanout`` would stop on a dont_touch spare
        gate (ODB-0370).
@@ -481,9 +482,9 @@ run that covers each, so far as it has been run.
        their flop on a far sink of the root's channel.
      - The control's cluster stands in its fence, named under
        ``u_control``, and buffer clusters move out of any fence.
-     - Own check ``spares`` on run top-route-az's placement: every spare
-       in its region, the control's flop on ``clk_control_branch``'s
-       sinks; it found a channel cluster in the control's fence in run
+     - Own check ``spares`` on run top-route-az's routed database: every
+       spare in its region and every spare flop clocked and in a chain;
+       it found a channel cluster in the control's fence in run
        top-place-az before the fix.
    * - J5
      - A bench run for each surviving mutant would take the bench past

@@ -1080,7 +1080,7 @@ stand in the channel, 40 um from the fence's far end, with its flop on a
 far sink of the root's channel.
 
 The clusters of each region are listed below, as placed in runs
-tile-route-t and top-place-az. A logic cluster holds 26 cells of about
+tile-route-t and top-route-az. A logic cluster holds 26 cells of about
 2.17 um2 with its tie cells, and a buffer cluster 8 cells of about
 0.48 um2.
 
@@ -1098,7 +1098,7 @@ Top     Channels                    Buffer     203 x 2.4     49 in all  None
 ======= =========================== ========== ============= ========== ===========
 
 The tile's 11 clusters take 23.9 um2, 0.9% of its cell area, and the top's
-33 logic and 61 buffer clusters take 101.1 um2, 3.0% of its placed cell
+33 logic and 61 buffer clusters take 101.1 um2, 2.7% of its routed cell
 area.
 The top's share is larger because its fences are narrow and its buffer
 regions long and thin, so each cluster serves less area, and because the

@@ -861,6 +861,17 @@ Records of the runs that decided something are listed below the table.
      - 0
      - 20,493
      - 2,779
+   * - top-route-az
+     - 3668b51 with the band's pins and the fence rule, ECO fix of
+       7787fee; tile-route-t's views; 1 of overflow allowed
+     - final and views; own check spares passes; sign-off not run
+     - 6.2
+     - 0
+     - 8.2
+     - 1
+     - 0
+     - 23,402
+     - 3,786
 
 Records:
 

@@ -101,6 +101,46 @@ where the slice logic beside a tile's operand pins meets the tile's edge,
 and the flow stopped there. Setup read -36.2 ps at SS on the global
 route's estimate, as release 1.2's global route had (-49.4 ps).
 
+2.3 Run top-route-az
+--------------------
+
+The top with both fixes, on tile-route-t's views, was built from global
+placement to its views. Its figures by stage are below, from the flow's
+own estimates and extraction (sign-off has not been run on it).
+
+============== ============ ============ ==========================================
+Stage          Setup at SS  Hold at FF   Note
+============== ============ ============ ==========================================
+place          -0.1         +10.3        33 logic and 61 buffer clusters
+grt            -44.4        -3.8         1 of overflow on M3, x = 23.9 um,
+                                         y = 257.1 um, beside tile 6's operand pins
+route          n/a          n/a          2,458 s, 0 violations; repair 0 markers
+eco (before)   -21.3        -4.4         on its own extraction
+eco            +6.5         +7.1         243 swaps to SLVT, 22 hold buffers
+final          +6.2         +8.2         23,402 cells, 4.1% SLVT
+============== ============ ============ ==========================================
+
+The global route's overflow sat in the gcell that straddles the west
+strip's edge, where M3 over the tile is obstructed and the slice's wires
+reach the tile's operand pins, as in run top-grt-ax at tile 8. The flow
+stopped there, was allowed 1 of overflow, and the detailed router routed
+the macro clean. The flow now allows 1.
+
+The first ECO crashed (signal 11) once its hold round had ended. The
+setup slack of each hold endpoint was read by a path search inside the
+loop over the hold search's path ends, which freed them. The endpoints'
+pins are now kept and their setup read after the loop. With the aims of
++5 ps, the swaps took setup from -21.3 to +6.5 ps and left 22 hold
+endpoints within 8 ps for buffers, none of them held back by the 25 ps
+setup rule.
+
+The own check ``spares`` passes on the routed top: 94 clusters, 1,346
+cells, 101.1 um2 or 2.7% of 3,786 um2 of cells, the control's flop
+clocked through ``clk_control_branch`` and every spare flop in a chain,
+the worst distance 21.8 um. One spare flop was sized up to SDFHx2 by
+repair, which keeps it a scan flop. The spare list of this run is the
+committed ``views/matsu_tfu_spares.txt``.
+
 3. Trial change on the tile
 ===========================
 
@@ -113,6 +153,14 @@ its first pass went over the whole tile, found 139 markers and took
 13 minutes, and it ended clean after 2,758 s. A first version left the
 tie nets' wires on the inverters' inputs, which the router also had to
 clear.
+
+On run tile-route-t the same net was chosen (175.9 ps of setup, 139.9 ps
+of hold). The router stopped at once with DRT-1231 on
+``fifo_unit.g_slot[0].word[1]$_DFF_P_/D``, a pin that the change did not
+touch, so the trial now runs again with that pin's net rerouted, as the
+top's route repair does. That second try had not finished when this was
+written, and the trial's sign-off with its ``[frozen]`` table has not been
+run. No trial at the top has been written yet.
 
 4. Parasitics read once
 =======================
