@@ -139,7 +139,8 @@ cells, 101.1 um2 or 2.7% of 3,786 um2 of cells, the control's flop
 clocked through ``clk_control_branch`` and every spare flop in a chain,
 the worst distance 21.8 um. One spare flop was sized up to SDFHx2 by
 repair, which keeps it a scan flop. The spare list of this run is the
-committed ``views/matsu_tfu_spares.txt``.
+committed ``views/matsu_tfu_spares.txt``. ``make views`` on this run wrote
+the macro's LEF byte for byte as release 1.1's and the same pin order.
 
 3. Trial change on the tile
 ===========================
@@ -155,11 +156,12 @@ tie nets' wires on the inverters' inputs, which the router also had to
 clear.
 
 On run tile-route-t the same net was chosen (175.9 ps of setup, 139.9 ps
-of hold). The router stopped at once with DRT-1231 on
+of hold). The router stopped with DRT-1231 on
 ``fifo_unit.g_slot[0].word[1]$_DFF_P_/D``, a pin that the change did not
 touch, so the trial now runs again with that pin's net rerouted, as the
-top's route repair does. That second try had not finished when this was
-written, and the trial's sign-off with its ``[frozen]`` table has not been
+top's route repair does. The second try stopped the same way on
+``fifo_unit.g_slot[13].word[0]$_DFF_P_/D``, and the third had not
+finished when this was written, and the trial's sign-off with its ``[frozen]`` table has not been
 run. No trial at the top has been written yet.
 
 4. Parasitics read once
