@@ -453,11 +453,14 @@ run that covers each, so far as it has been run.
      - The routed tile of release 1.2 fills its held core to 61.7%, and
        the floorplan target bounds it at 62%, so spares of about 1% would
        fail the target.
-     - The 56 to 62% range is judged on the logic alone, and the
-       utilization with spares, taps and tie cells is reported beside it
-       (Matsu-TFU specification, sections 6.2 and 12.2).
-     - ``check_targets.py`` on run tile-route-t: logic 61.9%, 62.7% with
-       spares, taps and ties; CI's target check on the placed tile.
+     - The target is the tile's start, 58% within one point, judged on
+       the logic alone at placement, and the utilization with spares,
+       taps and tie cells is reported beside it (Matsu-TFU
+       specification, sections 6.2 and 12.2).
+     - ``check_targets.py`` on run tile-route-t's placed tile: logic
+       58.0%, 58.8% with spares, taps and ties, and 61.9% and 62.7%
+       routed; CI's target check on the placed tile, and its expected
+       failure on the tile's area before scan (54.8%).
    * - J2
      - The top closes at +0.4 ps of setup only by threshold swaps, which
        a metal-only change cannot make, and a trial on the tile alone

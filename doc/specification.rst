@@ -435,13 +435,15 @@ synthesized cell area at 58% utilization, and the macro follows the tile.
 The figures of the current run are in the run records.
 
 The tile's core has been held at release 1.1's width of 194.4 um since
-that release, so that the macro keeps its outline and LEF. The routed
-tile of release 1.2 filled it to 61.7%, taps and tie cells included. The
-utilization of the tile's logic must lie between 56% and 62%. Spare cells
-(section 12), taps and tie cells are left out of that figure, because they
-follow the core's area and the spare rule rather than the logic, and the
-utilization with them is stated beside it. With the spares it lies about
-0.8 points above the logic's own figure.
+that release, so that the macro keeps its outline and LEF. The tile must
+start at 58% utilization within one point. At the floorplan its
+synthesized cells, with scan flops in place of the plain ones, must fill
+the held core to that figure, or the stage stops, and the placed tile's
+logic is judged against it. The tree and timing repair add about four
+points after placement. Spare cells (section 12), taps and tie cells are
+left out of that figure, because they follow the core's area and the spare
+rule rather than the logic, and the utilization with them is stated beside
+it. With the spares it lies about 0.8 points above the logic's own figure.
 
 6.3 Macro pins
 --------------

@@ -13,8 +13,10 @@ import odb
 
 LEVEL = os.environ.get("CHECK_LEVEL", "")
 ODB   = os.environ.get("CHECK_ODB", "")
+START = os.environ.get("CHECK_START_ODB", "")
 
-TILE_UTILIZATION  = (56.0, 62.0)
+TILE_UTILIZATION  = 58.0
+UTILIZATION_SLACK = 1.0
 TILE_LAYERS       = "M2-M6"
 TOP_LAYERS        = "M2-M7"
 SIDE_LAYERS       = {"M4", "M6"}
@@ -125,14 +127,17 @@ check(all(layers == want_layers for layers in settings), f"signal routing layers
 # Utilization of the tile
 # ----------------------------------------------------------------------------
 
-# The range holds for the logic alone. Spares, taps and tie cells are
-# counted beside it, since the core's width is held from release 1.1.
+# The target is the tile's start, so it is judged on the placed tile
+# (CHECK_START_ODB) when the database is a later one. The tree and timing
+# repair add some four points after placement. The target holds for the
+# logic alone, and spares, taps and tie cells are counted beside it.
 SPARE = re.compile(r"(^|/)spare_")
 
-if LEVEL == "tfu_lane":
+
+def utilization(tile):
     logic = 0
     total = 0
-    for inst in block.getInsts():
+    for inst in tile.getInsts():
         master = inst.getMaster()
         if master.isFiller() or master.getType() in ("CORE_SPACER",):
             continue
@@ -140,10 +145,25 @@ if LEVEL == "tfu_lane":
         total += area
         if not (SPARE.search(inst.getName()) or re.match(r"(TAPCELL|TIE)", master.getName())):
             logic += area
-    utilization = 100.0 * logic / (core.dx() * core.dy())
-    low, high = TILE_UTILIZATION
-    check(low <= utilization <= high, f"tile utilization of the logic {utilization:.1f}% within {low} to {high}% "
-          f"({100.0 * total / (core.dx() * core.dy()):.1f}% with spares, taps and ties)")
+    area = tile.getCoreArea().dx() * tile.getCoreArea().dy()
+    return 100.0 * logic / area, 100.0 * total / area
+
+
+if LEVEL == "tfu_lane":
+    start_block = block
+    if START:
+        if not pathlib.Path(START).is_file():
+            print(f"CHECK FAIL cannot run: start database '{START}'")
+            sys.exit(1)
+        start_db = odb.dbDatabase.create()
+        odb.read_db(start_db, START)
+        start_block = start_db.getChip().getBlock()
+    logic, total = utilization(start_block)
+    what = (f"tile utilization of the logic {logic:.1f}% against {TILE_UTILIZATION}% within {UTILIZATION_SLACK} "
+            f"point, {pathlib.Path(START or ODB).name} ({total:.1f}% with spares, taps and ties")
+    if START:
+        what += ", %.1f%% and %.1f%% in %s" % (*utilization(block), pathlib.Path(ODB).name)
+    check(abs(logic - TILE_UTILIZATION) <= UTILIZATION_SLACK, what + ")")
 
 # ----------------------------------------------------------------------------
 # Tiles in the top: orientation, order, channels, lane spans

@@ -57,8 +57,8 @@ set die_width   [expr {$core_width + 2 * $margin_x}]
 
 # TILE_WIDTH (um) holds the outline at a given width, since the top's
 # outline follows the tile's: release 1.1's 194.4 um keeps the macro at
-# 224.64 um. The cells must then fit at TILE_UTILIZATION plus 6 points
-# at most, or the stage stops.
+# 224.64 um. The cells, with scan flops in place of the plain ones, must
+# then fill TILE_UTILIZATION within one point, or the stage stops.
 if {[info exists ::env(TILE_WIDTH)] && $::env(TILE_WIDTH) ne ""} {
     set die_width  [expr {round($::env(TILE_WIDTH) * $micron)}]
     set core_width [expr {$die_width - 2 * $margin_x}]
@@ -66,9 +66,10 @@ if {[info exists ::env(TILE_WIDTH)] && $::env(TILE_WIDTH) ne ""} {
         error "TILE_WIDTH $::env(TILE_WIDTH) um leaves a core that is no whole number of sites"
     }
     set held [expr {100.0 * $cell_area / (double($core_width) * $core_height)}]
-    if {$held > $::env(TILE_UTILIZATION) + 6} {
-        error [format "cells fill %.1f%% of a %s um wide tile, over %s%% + 6" $held $::env(TILE_WIDTH) $::env(TILE_UTILIZATION)]
+    if {abs($held - $::env(TILE_UTILIZATION)) > 1} {
+        error [format "cells fill %.1f%% of a %s um wide tile, not %s%% within one point" $held $::env(TILE_WIDTH) $::env(TILE_UTILIZATION)]
     }
+    puts [format "Start utilization %.1f%% at %s um" $held $::env(TILE_WIDTH)]
 }
 set die_height  [expr {$rows * $row_height}]
 

@@ -23,6 +23,7 @@ print(f"DIE {die.dx() / units:.3f} {die.dy() / units:.3f}")
 parser = argparse.ArgumentParser()
 parser.add_argument("--tile-odb", required=True)
 parser.add_argument("--top-odb", required=True)
+parser.add_argument("--tile-start-odb", required=True, help="the placed tile, for its start utilization")
 parser.add_argument("--targets", required=True, help="the floorplan target check")
 parser.add_argument("--out", required=True)
 parser.add_argument("--timeout", type=int, default=900)
@@ -35,7 +36,7 @@ def openroad(script, log, env=None, arguments=()):
 
 
 def body():
-    own.need(args.tile_odb, args.top_odb, args.targets)
+    own.need(args.tile_odb, args.top_odb, args.tile_start_odb, args.targets)
     out.mkdir(parents=True, exist_ok=True)
     size_script = out / "die_size.py"
     size_script.write_text(DIE_SIZE)
@@ -47,7 +48,8 @@ def body():
         # only its closing line tells them apart.
         log = out / f"outline_{level}.log"
         try:
-            text = openroad(args.targets, log, env={"CHECK_LEVEL": level, "CHECK_ODB": database})
+            text = openroad(args.targets, log, env={"CHECK_LEVEL": level, "CHECK_ODB": database,
+                                                    "CHECK_START_ODB": args.tile_start_odb})
         except own.CannotRun:
             text = log.read_text(errors="replace") if log.is_file() else ""
         summary = re.search(rf"^{level}: (\d+) passed, (\d+) failed$", text, re.M)

@@ -36,6 +36,7 @@ OWN_TOP_SPEF     ?= build/signoff/matsu_tfu/parasitics/{CORNER}.spef
 OWN_TILE_LIB     ?= build/tfu_lane/tfu_lane_{corner}.lib
 OWN_TOP_LIB      ?= build/matsu_tfu/matsu_tfu_{corner}.lib
 OWN_TILE_ODB     ?= build/tfu_lane/final.odb
+OWN_TILE_START   ?= build/tfu_lane/6_place.odb
 OWN_TOP_ODB      ?= build/matsu_tfu/final.odb
 OWN_CLOCKS       ?= propagated
 OWN_TILE_SDC     ?= constraints/tfu_lane.sdc
@@ -73,7 +74,7 @@ own-slvt-share:
 
 own-outline:
 	$(PYTHON) $(OWN_SCRIPTS)/outline.py --tile-odb $(OWN_TILE_ODB) --top-odb $(OWN_TOP_ODB) \
-	  --targets $(OWN_TARGETS) --out $(OWN_OUT)/outline
+	  --tile-start-odb $(OWN_TILE_START) --targets $(OWN_TARGETS) --out $(OWN_OUT)/outline
 
 own-spares:
 	$(PYTHON) $(OWN_SCRIPTS)/spares.py --tile-odb $(OWN_TILE_ODB) --top-odb $(OWN_TOP_ODB) \
