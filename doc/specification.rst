@@ -109,11 +109,12 @@ binary32            255              special             (F = 0: inf, else NaN)
 =================== ================ =================== =====================
 
 The shared exponent *X* is the largest *e* among the footprint's finite
-texels with *g* not zero. A footprint with no such texel has *X* = 0. Each
-finite texel gets m = g >> (8 + X - e), which is 0 when the shift is 24 or
-more. A zero texel and each special texel get m = 0. The value of a finite texel is then
-m x 2^(X - 142) to within the bits dropped by the shift, which are
-truncated.
+texels with *g* not zero and a non-zero weight *w*\ :sub:`k` (section 3.1).
+A footprint with no such texel has *X* = 0. Each such texel gets
+m = g >> (8 + X - e), which is 0 when the shift is 24 or more. A texel with
+a zero weight, a zero texel and each special texel get m = 0. The value of a
+finite texel with a non-zero weight is then m x 2^(X - 142) to within the
+bits dropped by the shift, which are truncated.
 
 3.4 Shadow compare
 ------------------
@@ -134,8 +135,8 @@ value). It carries the footprint's *X* and kind.
 
 Its class follows from the texels with a non-zero weight only: NaN if any is
 NaN or if both +inf and -inf appear, else +inf or -inf if one of them
-appears, else finite. A texel with a zero weight never affects the sum or
-the class, although it takes part in the shared exponent of section 3.3.
+appears, else finite. A texel with a zero weight never affects the sum, the
+class or the shared exponent of section 3.3.
 
 3.6 Mip blend
 -------------
@@ -147,13 +148,14 @@ it is held. For a used footprint:
   No term is made.
 - trilinear, level 1: let (S0, X0, class0) be the held sum, or (0, 0,
   finite) if none is held, and *l* the footprint's ``tex_lod_frac``. With
-  Xm = max(X0, X1), the term is
+  Xm = max(X0, X1) for *l* not 0 and Xm = X0 for *l* = 0, the term is
 
   T = ((256 - l) x (S0 >> (Xm - X0)) + l x (S1 >> (Xm - X1))) >> 8
 
-  with exponent XT = Xm. A shift of 33 or more leaves 0 or -1. The class
-  combines class0 with class1, and class1 only if *l* is not 0. The held flag
-  is cleared.
+  with exponent XT = Xm. A shift of 33 or more leaves 0 or -1. At *l* = 0
+  level 1 has no weight, so the term is S0 with exponent X0 whatever S1 and
+  X1 are. The class combines class0 with class1, and class1 only if *l* is
+  not 0. The held flag is cleared.
 - bilinear, level 0: the term is T = S with XT = X and the footprint's
   class.
 
