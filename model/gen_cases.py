@@ -982,7 +982,8 @@ def case_malformed():
 
     # Probe 0 repeated after a footprint whose X alone sets XA. With X = 0 the
     # second term lands 4 places up (D32F) or 113 (RGBA16F) and saturates.
-    # Sample 2 holds one live D32F texel with g = 64, so X = 1 and its term fits.
+    # Sample 2 holds one D32F texel with g = 64 in slot 2, so X = 1 and its
+    # term fits, except at fractions 0 and 0, which give slot 2 no weight.
     def saturation_after_zero(sample, level, probe, index):
         if sample % 2:
             return uniform(0 if index == 0 else halves(pow2(-24) * (sample + 2)))
@@ -998,20 +999,130 @@ def case_malformed():
 
 
 # ============================================================================
+# Zero weights and lod 0
+# ============================================================================
+
+ZERO_WEIGHT_TABLE = [
+    entry(model.RGBA16F),
+    entry(model.RGBA16F, trilinear=True),
+    entry(model.D32F),
+    entry(model.D32F, trilinear=True),
+    entry(model.RGBA8),
+    entry(model.RGBA16, trilinear=True),
+    entry(model.D32F, compare=True, func=model.LEQUAL),
+    entry(model.RGBA16),
+]
+
+# fu = 0 clears the weights of slots 1 and 3, fv = 0 those of slots 2 and 3
+LINE_U = [0, 77, 0, 255]
+LINE_V = [128, 0, 255, 0]
+
+
+def beside_zero_weights(weighted, unweighted):
+    """Slots of a sample at LINE_U and LINE_V: weighted(sample) where the weight is
+    non-zero, unweighted(sample) where it is zero."""
+    def texels(sample, level, probe, index):
+        weights = model.bilinear_weights(LINE_U[sample], LINE_V[sample])
+        return [weighted(sample) if weight else unweighted(sample) for weight in weights]
+    return texels
+
+
+def case_zero_weight():
+    rng = random.Random(0x2E0)
+    case = Case("zero_weight", ZERO_WEIGHT_TABLE)
+    half_bi, half_tri, depth_bi, depth_tri, rgba8_bi, rgba16_tri, compare_bi, rgba16_bi = range(model.ENTRIES)
+
+    def same(word):
+        return pack_channels([word] * 4, 16)
+
+    # texel centre: slot 0 takes the whole weight
+    for weighted, unweighted, name in ((0x3E00, 0x7BFF, "1.5 beside 65504"),
+                                       (0x2E66, 0x6E00, "0.09998 beside 6144"),
+                                       (0x3E00, PLUS_INF16, "1.5 beside +inf")):
+        case.add(build_quad(rng, bilinear_steps(0), half_bi, 0,
+                            constant_texels([same(weighted)] + [same(unweighted)] * 3), frac_u=0, frac_v=0, lod=0),
+                 f"texel centre, {name}")
+
+    # Texel rows and columns. The neighbours of zero weight lie 6, 5, 16 and
+    # 14 exponents above in channels 0 to 3, and a gap of 5 keeps every bit.
+    weighted = pack_channels([0x3BFF, 0x3BFF, 0xBBFF, 0x0001], 16)
+    unweighted = pack_channels([0x53FF, 0x4FFF, 0x7BFF, 0x3C00], 16)
+    add_sample_rotations(case, rng, "texel rows and columns, neighbours 6, 5, 16 and 14 exponents above",
+                         bilinear_steps(0), half_bi, 0,
+                         beside_zero_weights(lambda _: weighted, lambda _: unweighted),
+                         frac_u=LINE_U, frac_v=LINE_V, lod=0)
+
+    # lod 0: level 1 takes no weight
+    case.add(build_quad(rng, trilinear_steps(0), half_tri, 0,
+                        lambda sample, level, probe, index: uniform(same(0x7BFF if level else 0x1419)),
+                        frac_u=0, frac_v=0, lod=0),
+             "lod 0, 0.0010004 in level 0 and 65504 in level 1")
+    level0 = pack_channels([0x1419, 0x3BFF, 0x8001, 0x3C00], 16)
+    level1 = pack_channels([0x7BFF, 0x7BFF, 0x3C00, 0x0001], 16)
+    add_sample_rotations(case, rng, "lods 0, 0, 1 and 255, level 1 above and below level 0",
+                         trilinear_steps(0), half_tri, 0,
+                         lambda sample, level, probe, index: uniform(level1 if level else level0),
+                         lod=[0, 0, 1, 255])
+
+    # A level 1 at lod 0 with no level 0 held makes T = 0 with XT = 0, which sets XA.
+    case.add(build_quad(rng, [(1, 0), (0, 1), (1, 1)], half_tri, 1,
+                        lambda sample, level, probe, index: uniform(same(0x7BFF if index == 0 else 0x3E00)),
+                        lod=lambda sample, level, probe, index: 0 if index == 0 else 128),
+             "level 1 first at lod 0, then a probe")
+
+    # D32F
+    case.add(build_quad(rng, bilinear_steps(0), depth_bi, 0,
+                        lambda *_: [depth(single(Fraction(3, 2)), rng.getrandbits(32))]
+                        + [depth(single(pow2(100)), rng.getrandbits(32)) for _ in range(3)],
+                        frac_u=0, frac_v=0, lod=0),
+             "D32F texel centre, 1.5 beside 2^100")
+    small = [single(Fraction(1, 3)), single(-Fraction(5, 7)), 0x00012345, single(pow2(-100))]
+    large = [single(pow2(60)), single(-pow2(20)), single(1), 0x7F7FFFFF]
+    add_sample_rotations(case, rng, "D32F texel rows and columns", bilinear_steps(0), depth_bi, 0,
+                         beside_zero_weights(lambda sample: depth(small[sample], rng.getrandbits(32)),
+                                             lambda sample: depth(large[sample], rng.getrandbits(32))),
+                         frac_u=LINE_U, frac_v=LINE_V, lod=0)
+    case.add(build_quad(rng, trilinear_steps(0), depth_tri, 0,
+                        lambda sample, level, probe, index: uniform(
+                            depth(single(pow2(100) if level else Fraction(5, 4) * pow2(-100)))),
+                        lod=0),
+             "D32F lod 0, 1.25 x 2^-100 in level 0 and 2^100 in level 1")
+
+    # UNORM and compare lanes, whose X is 0
+    case.add(build_quad(rng, bilinear_steps(0), rgba8_bi, 0,
+                        constant_texels([rgba8([1, 2, 254, 128])] + [TEXEL_MASK] * 3), frac_u=0, frac_v=0),
+             "RGBA8 texel centre beside white")
+    case.add(build_quad(rng, bilinear_steps(0), rgba16_bi, 0,
+                        beside_zero_weights(lambda _: rgba16([1, 2, 3, 65534]), lambda _: TEXEL_MASK),
+                        frac_u=LINE_U, frac_v=LINE_V),
+             "RGBA16 texel rows and columns beside white")
+    case.add(build_quad(rng, trilinear_steps(0), rgba16_tri, 0,
+                        lambda sample, level, probe, index: uniform(TEXEL_MASK if level else rgba16([1, 2, 3, 65534])),
+                        lod=0),
+             "RGBA16 lod 0 beside white in level 1")
+    case.add(build_quad(rng, bilinear_steps(0), compare_bi, 0,
+                        constant_texels([depth(single(Fraction(3, 4)))] + [depth(single(Fraction(1, 4)))] * 3),
+                        frac_u=0, frac_v=0, depth_ref=single(Fraction(1, 2))),
+             "D32F compare texel centre, only slot 0 passes")
+    return case
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
 BUILDERS = {
-    "bilinear":  case_bilinear,
-    "trilinear": case_trilinear,
-    "mix":       case_mix,
-    "numeric":   case_numeric,
-    "compare":   case_compare,
-    "malformed": case_malformed,
-    "race":      case_race,
-    "default":   case_default,
-    "reset":     case_reset,
-    "symmetric": case_symmetric,
+    "bilinear":    case_bilinear,
+    "trilinear":   case_trilinear,
+    "mix":         case_mix,
+    "numeric":     case_numeric,
+    "compare":     case_compare,
+    "malformed":   case_malformed,
+    "race":        case_race,
+    "default":     case_default,
+    "reset":       case_reset,
+    "symmetric":   case_symmetric,
+    "zero_weight": case_zero_weight,
 }
 
 
@@ -1032,7 +1143,7 @@ def main():
     start = time.monotonic()
     for name, builder in BUILDERS.items():
         footprints, quads = builder().write(arguments.output / name)
-        print(f"{name:10s} {footprints:6d} footprints {quads:5d} quads")
+        print(f"{name:11s} {footprints:6d} footprints {quads:5d} quads")
     print(f"written in {time.monotonic() - start:.1f} s")
     return 0
 

@@ -21,7 +21,7 @@ HDR_PAIR = 0x3F002000
 WHITE    = 2**64 - 1
 
 CASE_NAMES = ("bilinear", "trilinear", "mix", "numeric", "compare", "malformed", "race", "default", "reset",
-              "symmetric")
+              "symmetric", "zero_weight")
 
 # ============================================================================
 # Helpers
@@ -189,21 +189,23 @@ class SpecificationTest(unittest.TestCase):
 
     def test_unpack_shared_exponent(self):
         entry = SamplerEntry(model.RGBA16F)
+        weights = model.bilinear_weights(128, 128)
         texels = [0x3C00, 0x4000, 0x0001, 0x7C00]                     # 1.0, 2.0, 2^-24, +inf
-        unpacked = model.unpack_texels(entry, 0, texels, 0)
+        unpacked = model.unpack_texels(entry, 0, texels, 0, weights)
         self.assertEqual(unpacked.exponent, 128)
         self.assertEqual(unpacked.mantissas, (1 << 14, 1 << 15, 0, 0))
         self.assertEqual(unpacked.classes, (model.FINITE,) * 3 + (model.PLUS_INF,))
-        zeros = model.unpack_texels(entry, 0, [0, 0x8000, 0, 0], 0)
+        zeros = model.unpack_texels(entry, 0, [0, 0x8000, 0, 0], 0, weights)
         self.assertEqual((zeros.exponent, zeros.mantissas), (0, (0, 0, 0, 0)))
-        rgba8 = model.unpack_texels(SamplerEntry(model.RGBA8), 2, [255, 1, 0, 128], 0)
+        rgba8 = model.unpack_texels(SamplerEntry(model.RGBA8), 2, [255, 1, 0, 128], 0, weights)
         self.assertEqual(rgba8.mantissas, (65535, 257, 0, 128 * 257))
 
     def test_depth_channels(self):
         entry = SamplerEntry(model.D32F, compare=True, compare_func=model.ALWAYS)
-        self.assertEqual(model.unpack_texels(entry, 0, [0x7FC00000] * 4, 0).mantissas, (65535,) * 4)
-        self.assertEqual(model.unpack_texels(entry, 1, [0x3F800000] * 4, 0).mantissas, (0,) * 4)
-        self.assertEqual(model.unpack_texels(entry, 3, [0x3F800000] * 4, 0).mantissas, (65535,) * 4)
+        weights = model.bilinear_weights(128, 128)
+        self.assertEqual(model.unpack_texels(entry, 0, [0x7FC00000] * 4, 0, weights).mantissas, (65535,) * 4)
+        self.assertEqual(model.unpack_texels(entry, 1, [0x3F800000] * 4, 0, weights).mantissas, (0,) * 4)
+        self.assertEqual(model.unpack_texels(entry, 3, [0x3F800000] * 4, 0, weights).mantissas, (65535,) * 4)
         self.assertEqual(model.lane_kind(entry, 0), model.UNORM)
         self.assertEqual(model.lane_kind(SamplerEntry(model.D32F), 0), model.FLOAT)
         self.assertEqual(model.lane_kind(SamplerEntry(model.D32F), 3), model.UNORM)
@@ -246,7 +248,7 @@ class SpecificationTest(unittest.TestCase):
         self.assertEqual(term, LevelSum(((128 * -1) + (128 << 31)) >> 8, 160, model.FINITE))
         self.assertIsNone(lane.held)
         lane.held = LevelSum(1 << 31, 27, model.FINITE)
-        self.assertEqual(lane.blend(LevelSum(0, 160, model.FINITE), 1, 0).total, 0)
+        self.assertEqual(lane.blend(LevelSum(0, 160, model.FINITE), 1, 1).total, 0)
 
     def test_blend_class_ignores_level_1_at_lod_0(self):
         lane = model.Lane(0, 0)
@@ -377,6 +379,67 @@ class ReviewTest(unittest.TestCase):
                                 frac_u=frac_u, frac_v=frac_v)
             self.assertEqual(lanes[0::4], [bits] * 4)
             self.assertEqual(lanes[1::4] + lanes[2::4] + lanes[3::4], [0] * 8 + [ONE] * 4)
+
+
+# ============================================================================
+# Zero weights and lod 0
+# ============================================================================
+
+
+class ZeroWeightTest(unittest.TestCase):
+    table = gen.ZERO_WEIGHT_TABLE
+
+    def centre(self, weighted, unweighted, sampler=0, **fields):
+        return single_quad(self.table, gen.bilinear_steps(0), sampler, 0,
+                           slots(weighted, unweighted, unweighted, unweighted), frac_u=0, frac_v=0, lod=0, **fields)
+
+    def test_unpack_leaves_out_zero_weights(self):
+        entry = SamplerEntry(model.RGBA16F)
+        texels = [0x3E00, 0x7BFF, 0x7BFF, 0x7BFF]                     # 1.5, then 65504
+        centre = model.unpack_texels(entry, 0, texels, 0, [65536, 0, 0, 0])
+        self.assertEqual((centre.exponent, centre.mantissas), (127, (0xC000, 0, 0, 0)))
+        spread = model.unpack_texels(entry, 0, texels, 0, [1, 255, 255, 65025])
+        self.assertEqual((spread.exponent, spread.mantissas), (142, (1, 0xFFE0, 0xFFE0, 0xFFE0)))
+        row = model.unpack_texels(SamplerEntry(model.D32F), 0, [0x3FC00000, 0x7F7FFFFF] * 2, 0, [32768, 0, 32768, 0])
+        self.assertEqual((row.exponent, row.mantissas), (127, (0xC000, 0, 0xC000, 0)))
+        alone = model.unpack_texels(entry, 0, [0, 0x7BFF, 0x7BFF, 0x7BFF], 0, [65536, 0, 0, 0])
+        self.assertEqual((alone.exponent, alone.mantissas), (0, (0, 0, 0, 0)))
+
+    def test_texel_centre(self):
+        self.assertEqual(self.centre(gen.halves(Fraction(3, 2)), gen.halves(65504)), [ONE_HALF] * 16)
+        self.assertEqual(gen.halves(Fraction(3, 2)), 0x3E003E003E003E00)
+        self.assertEqual(self.centre(0x2E662E662E662E66, 0x6E006E006E006E00), [0x3DCCC000] * 16)
+        self.assertEqual(self.centre(0x3E003E003E003E00, 0x7C007C007C007C00), [ONE_HALF] * 16)
+        depth = self.centre(gen.depth(0x3FC00000), gen.depth(gen.single(gen.pow2(100))), sampler=2)
+        self.assertEqual(depth[0::4], [ONE_HALF] * 4)
+
+    def test_texel_rows_and_columns(self):
+        # 0.99951 with a zero-weight neighbour 6 exponents above, and 5
+        weighted = gen.pack_channels([0x3BFF] * 4, 16)
+        for unweighted in (gen.pack_channels([0x53FF] * 4, 16), gen.pack_channels([0x4FFF] * 4, 16)):
+            for frac_u, frac_v in ((0, 128), (0, 255), (77, 0), (255, 0)):
+                texels = [weighted if w else unweighted for w in model.bilinear_weights(frac_u, frac_v)]
+                lanes = single_quad(self.table, gen.bilinear_steps(0), 0, 0, slots(*texels),
+                                    frac_u=frac_u, frac_v=frac_v)
+                self.assertEqual(lanes, [0x3F7FE000] * 16, (hex(unweighted), frac_u, frac_v))
+
+    def test_lod_0_takes_level_0_alone(self):
+        texels = lambda s, level, p, i: [gen.pack_channels([0x7BFF if level else 0x1419] * 4, 16)] * 4
+        lanes = single_quad(self.table, gen.trilinear_steps(0), 1, 0, texels, lod=0)
+        self.assertEqual(lanes, [0x3A832000] * 16)
+        lanes = single_quad(self.table, gen.trilinear_steps(0), 3, 0,
+                            lambda s, level, p, i: [gen.depth(gen.single(gen.pow2(100) if level else 1))] * 4, lod=0)
+        self.assertEqual(lanes[0::4], [ONE] * 4)
+
+    def test_blend_at_lod_0_keeps_x0(self):
+        lane = model.Lane(0, 0)
+        lane.start_quad(SamplerEntry(model.RGBA16F, trilinear=True), 0)
+        lane.held = LevelSum(-12345, 127, model.PLUS_INF)
+        self.assertEqual(lane.blend(LevelSum(1 << 31, 142, model.NAN), 1, 0), LevelSum(-12345, 127, model.PLUS_INF))
+        self.assertEqual(lane.blend(LevelSum(1 << 31, 142, model.NAN), 1, 0), LevelSum(0, 0, model.FINITE))
+        lane.held = LevelSum(1 << 16, 127, model.FINITE)
+        self.assertEqual(lane.blend(LevelSum(1 << 16, 142, model.FINITE), 1, 1),
+                         LevelSum((255 * (1 << 1) + (1 << 16)) >> 8, 142, model.FINITE))
 
 
 # ============================================================================

@@ -363,7 +363,7 @@ class Unpacked:
     exponent: int
 
 
-def unpack_texels(entry, channel, slices, depth_ref):
+def unpack_texels(entry, channel, slices, depth_ref, weights):
     finite = (FINITE,) * SLOTS
     positive = (0,) * SLOTS
 
@@ -380,17 +380,17 @@ def unpack_texels(entry, channel, slices, depth_ref):
         passes = [depth_compare(entry.compare_func, depth_ref, d) for d in slices]
         return Unpacked(positive, tuple(UNORM_ONE if p else 0 for p in passes), finite, 0)
 
-    # float formats with a shared exponent
+    # float formats with a shared exponent over the weighted texels
     fmt = BINARY16 if entry.format == RGBA16F else BINARY32
     decoded = [decode_float(v, fmt) for v in slices]
-    exponents = [e for _, cls, e, g in decoded if cls == FINITE and g != 0]
-    shared = max(exponents, default=0)
+    live = [cls == FINITE and g != 0 and weight != 0 for (_, cls, _, g), weight in zip(decoded, weights)]
+    shared = max((e for (_, _, e, _), counted in zip(decoded, live) if counted), default=0)
     mantissas = []
-    for _, cls, e, g in decoded:
+    for (_, _, e, g), counted in zip(decoded, live):
 
         # A zero half has e = 113, above an X of 0, so its shift is skipped.
         shift = 8 + shared - e
-        if cls != FINITE or g == 0 or shift >= 24:
+        if not counted or shift >= 24:
             mantissas.append(0)
         else:
             mantissas.append(g >> shift)
@@ -447,8 +447,9 @@ class Lane:
     def level_sum(self, footprint):
         s = self.sample
         slices = [channel_slice(t, self.entry.format, self.channel) for t in footprint.texels[s]]
-        unpacked = unpack_texels(self.entry, self.channel, slices, footprint.depth_ref[s])
-        return weighted_sum(unpacked, bilinear_weights(footprint.frac_u[s], footprint.frac_v[s]))
+        weights = bilinear_weights(footprint.frac_u[s], footprint.frac_v[s])
+        unpacked = unpack_texels(self.entry, self.channel, slices, footprint.depth_ref[s], weights)
+        return weighted_sum(unpacked, weights)
 
     def blend(self, current, level, lod):
         if not self.entry.trilinear:
@@ -458,9 +459,11 @@ class Lane:
             return None
         held = self.held or LevelSum(0, 0, FINITE)
         self.held = None
-        top = max(held.exponent, current.exponent)
-        total = ((WEIGHT_ONE - lod) * (held.total >> (top - held.exponent))
-                 + lod * (current.total >> (top - current.exponent))) >> 8
+
+        # At lod 0 level 1 has no weight, and its exponent does not count.
+        top = max(held.exponent, current.exponent) if lod else held.exponent
+        level_one = lod * (current.total >> (top - current.exponent)) if lod else 0
+        total = ((WEIGHT_ONE - lod) * (held.total >> (top - held.exponent)) + level_one) >> 8
         cls = combine_classes(held.cls, current.cls if lod else FINITE)
         return LevelSum(total, top, cls)
 
