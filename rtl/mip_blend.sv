@@ -62,6 +62,8 @@ module mip_blend (
   logic [7:0] base_exponent;
   logic [1:0] base_class;
   logic [8:0] difference;
+  logic       lod_zero;
+  logic       base_leads;
   logic [8:0] distance;
   logic [5:0] shift;
   logic [5:0] base_shift;
@@ -74,11 +76,15 @@ module mip_blend (
   assign base_exponent = held ? held_exponent : 8'd0;
   assign base_class    = held ? held_class : FINITE;
 
-  // The operand of the smaller exponent moves right by the difference
+  // The operand of the smaller exponent moves right by the difference. At
+  // lod 0 level 1 has no weight, so the term keeps X0 and S0 stays in place
+  // whatever X1 is. Level 1's rows are zero then, so its shift is left as is.
   assign difference  = {1'b0, exponent_6} - {1'b0, base_exponent};
+  assign lod_zero    = lod_6 == 8'd0;
+  assign base_leads  = difference[8] || lod_zero;
   assign distance    = difference[8] ? -difference : difference;
   assign shift       = plain_6 ? 6'd0 : (distance > 9'd33 ? 6'd33 : distance[5:0]);
-  assign base_shift  = difference[8] ? 6'd0 : shift;
+  assign base_shift  = base_leads ? 6'd0 : shift;
   assign level_shift = difference[8] ? shift : 6'd0;
 
   // A zero base weight stands for S0 = 0, and a bilinear sum passes the
@@ -88,7 +94,7 @@ module mip_blend (
   // held one makes no term, so neither weights the multiplier: its rows stay
   // zero.
   assign level_weight  = blend_6 ? {1'b0, lod_6} : 9'd0;
-  assign term_exponent = blend_6 && difference[8] ? base_exponent : exponent_6;
+  assign term_exponent = blend_6 && base_leads ? base_exponent : exponent_6;
   assign term_class    = blend_6 ? base_class | (lod_6 != 8'd0 ? class_6 : FINITE) : class_6;
 
   // The last footprint of a quad drops a level 0 left without its level 1

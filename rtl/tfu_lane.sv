@@ -191,6 +191,7 @@ module tfu_lane (
     .clock_3      (stage_clock[3]),
     .clock_4      (stage_clock[4]),
     .texel        (op_texel),
+    .weight       (op_weight),
     .format       (op_format),
     .channel      (op_channel),
     .compare      (op_compare),

@@ -6,6 +6,7 @@ module unpack (
   input  logic             clock_3,
   input  logic             clock_4,
   input  logic [127:0]     texel,
+  input  logic [67:0]      weight,
   input  logic [1:0]       format,
   input  logic [1:0]       channel,
   input  logic             compare,
@@ -37,7 +38,10 @@ module unpack (
   // Every texel is held as a significand g and a biased exponent e', where
   // e' is e less 112 for binary16, so the four exponents compare as they are.
   // UNORM texels take g = m << 8 and e' = 0 and follow the float path. The
-  // shadow compare keeps only its pass bits and leaves g at zero.
+  // shadow compare keeps only its pass bits and leaves g at zero. A texel of
+  // zero weight is not live, so it takes no part in X and keeps m = 0. The
+  // weight test runs beside the decode, ahead of the cycle-3 register, so
+  // that the exponent maximum of cycle 3 takes no extra gate.
   logic             depth_channel;
   logic             compare_mode;
   logic             float_depth;
@@ -47,6 +51,7 @@ module unpack (
   logic [3:0][7:0]  biased;
   logic [3:0]       negative;
   logic [3:0][1:0]  texel_class;
+  logic [3:0]       weighted;
   logic [3:0]       live;
   logic [3:0]       pass;
   logic [5:0]       not_below;
@@ -116,7 +121,8 @@ module unpack (
     end
 
     assign texel_class[k] = special;
-    assign live[k]        = special == FINITE && significand[k] != 24'd0;
+    assign weighted[k]    = weight[17*k +: 17] != 17'd0;
+    assign live[k]        = special == FINITE && significand[k] != 24'd0 && weighted[k];
   end
 
   // Exponent order of slot pairs 01, 02, 03, 12, 13, 23
