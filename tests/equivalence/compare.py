@@ -27,7 +27,7 @@ FIELD = "  assign field    = significand[23] ? biased[7:0] : 8'd0;"
 POPPED = "  assign popped_word = empty || single ? push_data : store[read_slot];"
 
 MUTATIONS = {
-    # tile mutant 19: triple[0] of digit 3 (bit 5 of weight 1) stuck at 0 in its negate term
+    # tile mutant 20: triple[0] of digit 3 (bit 5 of weight 1) stuck at 0 in its negate term
     "booth_digit": ("weighted_sum", NEGATE,
                     "      assign digits[k][3*i+2] = k == 1 && i == 3 ? triple[2] : "
                     "triple[2] && !(triple[1] && triple[0]);"),
@@ -43,7 +43,7 @@ MUTATIONS = {
     "residue_multiples_control": ("fp32_round", WINDOW,
                                   "  assign window_sum   = unorm_12 ? {quotient_sum ^ 25'd2, remainder[15]} : "
                                   "normalized[39:14];"),
-    # tile mutant 23: makes_term_8 stuck at 1 in the accumulator's exponent_after
+    # tile mutant 24: makes_term_8 stuck at 1 in the accumulator's exponent_after
     "exponent_after": ("probe_accumulator", EXPONENT_AFTER,
                        "  assign exponent_after = continuing || 1'b1 ? reference : 8'd0;"),
     # controls: makes_term_8 stuck at 0 there, a zero significand that keeps
