@@ -100,7 +100,8 @@ RGBA8    [8\ *c*\ +7 : 8\ *c*]     UNORM, *v* / 255
 RGBA16   [16\ *c*\ +15 : 16\ *c*]  UNORM, *v* / 65,535
 RGBA16F  [16\ *c*\ +15 : 16\ *c*]  IEEE binary16
 D32F     [31 : 0]                  IEEE binary32 depth, in channel 0; channels
-                                   1 and 2 return 0.0 and channel 3 returns 1.0
+                                   1 and 2 read as 0.0 and channel 3 as 1.0 in
+                                   every texel
 ======== ======================== =============================================
 
 Bits of a texel that its format does not use are ignored.
@@ -154,7 +155,8 @@ s_axi_rready    in    1
 
 The sampler table has eight entries, one 32-bit register each, at byte
 addresses 0x00 to 0x1C. Address bits [1:0] are ignored. An access to 0x20 or
-above returns DECERR: a write there changes nothing and a read returns 0.
+above returns DECERR whatever its strobes: a write there changes nothing and
+a read returns 0.
 
 Each entry holds the fields below. Bits 31 to 7 are reserved, read as 0 and
 ignore writes. Only ``wstrb[0]`` matters for a write, since every field is in
@@ -186,7 +188,9 @@ At the first footprint of a quad each sample reads its sampler entry (by
 ``tex_sampler``) and its ``tex_probes`` field, and keeps both until the
 quad's last footprint. The same fields of later footprints in the quad are
 ignored. ``tex_frac_u``, ``tex_frac_v``, ``tex_lod_frac`` and
-``tex_depth_ref`` are taken from every footprint.
+``tex_depth_ref`` are taken from every footprint. Only transferred
+footprints are taken, so ``tex_valid`` may fall, and the footprint change,
+in a cycle without a transfer.
 
 Sample *s* uses a footprint when ``tex_probe`` is below 2^P, where *P* is the
 sample's kept ``tex_probes`` value, and, for ``tex_level`` = 1, when its kept
@@ -203,9 +207,10 @@ the specification, section "Malformed sequences".
 4.2 Results and latency
 -----------------------
 
-The last footprint of a quad makes one result word. With the result FIFO
-empty, a quad whose last footprint is transferred in cycle *n* has its word
-on ``res_data`` with ``res_valid`` high in cycle *n* + 15. Words leave in the
+The last footprint of a quad makes one result word. A quad whose last
+footprint is transferred in cycle *n* has its word on ``res_data`` with
+``res_valid`` high in cycle *n* + 15, or in the cycle after the word ahead
+of it is taken, whichever is later. Words leave in the
 order of their quads. The result link never stalls the lanes: ``tex_ready``
 falls before the FIFO could overflow, and with ``res_ready`` held high the
 macro accepts one footprint per cycle indefinitely.
@@ -234,13 +239,14 @@ at the end of that same cycle is not seen by that read.
 
 The slave accepts the write address and the write data in either order or
 together. Each of ``s_axi_awready`` and ``s_axi_wready`` falls after its
-own transfer and rises again once the write response has been taken. The
+own transfer and rises again in the ``aclk`` cycle after the write response
+transfer. The
 write takes effect at the end of the ``aclk`` cycle in which the second of
 the two transfers happens, and ``s_axi_bvalid`` is high from the next
 ``aclk`` cycle until the response is taken. ``s_axi_rvalid`` is high from
 the ``aclk`` cycle after the read address transfer until the read data is
 taken. ``s_axi_arready`` falls after a read address transfer
-and rises again once the read data has been taken. At most one write and
+and rises again in the ``aclk`` cycle after the read data transfer. At most one write and
 one read are outstanding.
 
 5. Resets

@@ -192,9 +192,9 @@ For a footprint that makes a term (T, XT):
 Placing a multi-probe float term 16 bits lower leaves 19 bits of headroom
 above the first probe, and the floor of 123 (2^-4) sets the scale for a
 first probe that is small or black. Together they hold every finite
-RGBA16F value of every later probe without saturation. The cost is the 16
-low bits of each term, and for a quad whose first probe is below 2^-4, the
-bits below 2^-23 of the result scale. Sixteen aligned terms fit the 40 bits
+RGBA16F value of every later probe without saturation. Each term keeps only
+its bits at and above 2^(XA + lower - 158) of its value, 2^-19 when the
+floor applies, so a probe below 2^-19 adds nothing. Sixteen aligned terms fit the 40 bits
 exactly. More terms are possible only in a malformed quad, and then the sum
 wraps.
 
