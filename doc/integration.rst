@@ -18,11 +18,11 @@ SRAM. The chip places 64 copies, one beside each shader core.
 
 The macro is 224.640 x 424.710 um (Matsu-TFU specification, section 6.1).
 It is routed, its GDS holds the sixteen tile layouts, and its views are
-written from the routed database. The run of record is release 1.2's clean
-build, runs tile-route-r and top-route-ay, which gave SIGNOFF PASS at both
-levels with every own check passing. Release 1.2 keeps release 1.1's
-outline, pins, pin order and M8 and M9 straps, and takes less power
-(section 10.1). Figures that name an older run are marked so. The open
+written from the routed database. The run of record is release 1.3's clean
+build, runs tile-route-t and top-route-az, which gave SIGNOFF PASS at both
+levels with the release bars and every own check passing. Release 1.3
+keeps release 1.1's outline, pins, pin order and M8 and M9 straps, and
+adds spare cells at both levels (section 13). Figures that name an older run are marked so. The open
 items are listed in section 12.
 
 2. Views
@@ -245,9 +245,10 @@ LEF blockages       Every blockage covers the outline, and every metal layer
 
 The results on the GDS and LEF of run top-route-ae (release 1.1) are
 given below. Every run counts 4 copies, 168 M9 straps, 316 M8 straps,
-25,152 rail pins and 13 blocked layers. On release 1.2's build (run
-top-route-ay) the check passes at 226.8 x 432.0 um with the same counts;
-the failing pitches were not run again there.
+25,152 rail pins and 13 blocked layers. On the builds of release 1.2
+(run top-route-ay) and release 1.3 (run top-route-az) the check passes at
+226.8 x 432.0 um with the same counts; the failing pitches were not run
+again there.
 
 =============== ======= ===================================================
 Pitch (um)      Verdict Failures
@@ -286,7 +287,7 @@ The check is made on the chip's own clock arrival at the two pins.
 The chip balances the macro against the texture cache and the shader core
 on the clock arrival at the macro's registers. The earliest and latest
 rising arrivals at the flops, the tiles' flops included, are listed below
-in ps from the pin with 5% OCV (run top-route-ay, own check
+in ps from the pin with 5% OCV (run top-route-az, own check
 ``clock_tree``, ``clock_insertion.rpt``). They count from an ideal
 transition at the pin with no driving cell, as the clock tree paths of the
 early and the late Liberty views give them, so the chip's own driver and
@@ -298,9 +299,9 @@ falling edge's paths, which no register uses.
 Corner ``clk``     ``clk``     ``aclk``     ``aclk``
        earliest    latest      earliest     latest
 ====== =========== =========== ============ ============
-SS     406.4       517.6       436.9        514.9
-TT     318.6       404.0       328.8        385.7
-FF     267.2       338.6       265.9        310.9
+SS     398.1       513.9       436.1        512.4
+TT     311.1       400.4       328.3        383.5
+FF     259.7       335.0       265.6        309.0
 ====== =========== =========== ============ ============
 
 Inside the macro the insertion delay of either clock must be at most 595 ps
@@ -308,9 +309,9 @@ from the pin to any flop at SS with OCV, and the skew within 100 ps
 (Matsu-TFU specification, section 7.2). The own check ``clock_tree``
 measures it from the pin in the same way, flat at SS, TT and FF, and fails
 if a rising clock tree path of the views differs from its own arrivals by
-more than 1 ps. In run top-route-ay the views' paths agree with it within
-0.00 ps on both edges at every corner, and the insertion at SS is 517.6 ps
-for ``clk`` and 514.9 ps for ``aclk``, with 44 ps of skew on ``clk``.
+more than 1 ps. In run top-route-az the views' paths agree with it within
+0.00 ps on both edges at every corner, and the insertion at SS is 513.9 ps
+for ``clk`` and 512.4 ps for ``aclk``, with 51 ps of skew on ``clk``.
 
 The macro's SDC gives every input a ``BUFx4_ASAP7_75t_L`` as its driving
 cell, which the port budgets of section 6 assume. Read with that driver
@@ -492,8 +493,8 @@ enable of every gate.
 ----------
 
 The power at the bench's workload (``func`` mode, 889 ps) is given below
-for release 1.2's build, run top-route-ay with the tiles of run
-tile-route-r. It was measured by the own check ``power_corners``. The
+for release 1.3's build, run top-route-az with the tiles of run
+tile-route-t. It was measured by the own check ``power_corners``. The
 bench's ``+test=workload`` run was simulated on the routed netlists of the
 top and of all sixteen tiles, and sta computed the power flat from its
 activity over the whole run (2,219.8 ns), with each level's parasitics and
@@ -505,25 +506,28 @@ is that of the whole macro.
 ====== ======= ======== ======== ========= =========== ======= ========
 Corner Supply  Total    Tiles    Top cells Top's clock Leakage Current
 ====== ======= ======== ======== ========= =========== ======= ========
-SS     0.63 V  135.2 mW 118.3 mW 17.0 mW   4.2 mW      5.90 mW 215 mA
-TT     0.70 V  158.8 mW 138.5 mW 20.3 mW   5.3 mW      0.72 mW 227 mA
-FF     0.77 V  210.5 mW 183.9 mW 26.6 mW   7.1 mW      0.42 mW 273 mA
+SS     0.63 V  136.2 mW 119.1 mW 17.1 mW   4.3 mW      6.02 mW 216 mA
+TT     0.70 V  159.8 mW 139.3 mW 20.5 mW   5.4 mW      0.74 mW 228 mA
+FF     0.77 V  211.8 mW 185.0 mW 26.8 mW   7.2 mW      0.43 mW 275 mA
 ====== ======= ======== ======== ========= =========== ======= ========
 
-Release 1.1 (run top-route-ae) took 151.0, 178.8 and 237.2 mW by the same
-check, so release 1.2 takes 10.5%, 11.2% and 11.3% less at SS, TT and FF.
+Release 1.2 (run top-route-ay) took 135.2, 158.8 and 210.5 mW by the same
+check, so release 1.3 takes 0.7%, 0.6% and 0.6% more at SS, TT and FF. The
+spares take 0.30 mW of it at TT, nearly all in the clock pins of the spare
+flops (``runs/spares.rst``, section 5). Release 1.1 (run top-route-ae) took
+151.0, 178.8 and 237.2 mW.
 The leakage is highest at SS because the kit characterizes that corner at
 100 C and FF at 0 C. The top's clock counts the cells of the top whose
-outputs all carry a clock. At least 99.3% of each level's connected pins
+outputs all carry a clock. At least 99.2% of each level's connected pins
 take their activity from the simulation.
 
-Sign-off measures TT only, and gave 170.69 mW for run top-route-ay
-(183.63 mW for release 1.1). It counts each tile with the 9.404 mW of the
+Sign-off measures TT only, and gave 171.74 mW for run top-route-az
+(170.69 mW for release 1.2). It counts each tile with the 9.459 mW of the
 tile's own run, whose activity is that of lane 0 of sample 0
-(``g_lane[0].u_lane``), and adds the top's cells. The tiles take 8.01 to
-9.41 mW each flat at TT, because the lanes of channels 1 to 3 do less work
+(``g_lane[0].u_lane``), and adds the top's cells. The tiles take 8.06 to
+9.46 mW each flat at TT, because the lanes of channels 1 to 3 do less work
 (a D32F sample's channels 1 to 3 return constants, and their operand
-fields no longer load), so the tiles sum to 138.5 mW instead of 150.5 mW.
+fields no longer load), so the tiles sum to 139.3 mW instead of 151.3 mW.
 
 10.2 Supply drop
 ----------------
@@ -543,11 +547,11 @@ The measured drops are listed below, at TT.
 =============================================== ======= ============ ============
 Figure                                          VDD     VSS          Run
 =============================================== ======= ============ ============
-Top, sign-off, worst node, each tile's current  1.63%   1.20%        top-route-ay
+Top, sign-off, worst node, each tile's current  1.64%   1.21%        top-route-az
 entering at its pin shapes' centres
-Top, own check ``ir_spread``, worst node, at a  1.00%   1.47%        top-route-ay
+Top, own check ``ir_spread``, worst node, at a  1.00%   1.41%        top-route-az
 vectorless activity of 0.1 for the top's cells
-Tile, sign-off, from its M6 pins                0.29%   0.31%        tile-route-r
+Tile, sign-off, from its M6 pins                0.30%   0.31%        tile-route-t
 =============================================== ======= ============ ============
 
 The top stays within its 2% share and the tile within its 1%, so the macro
@@ -567,9 +571,10 @@ its workload run, and the sign-off goal holds it to 16 cycles at most.
 12. Not checked and open
 ========================
 
-The run of record, top-route-ay, is release 1.2's clean build. It gave
-SIGNOFF PASS at both levels with every own check passing. The items below
-were open in it or were not checked at all.
+The runs of record, tile-route-t and top-route-az, are release 1.3's
+clean build. It gave SIGNOFF PASS at both levels with the release bars and
+every own check passing. The items below were open in it or were not
+checked at all.
 
 - Release 1.1's views (run top-route-ae) were written with the top's
   parasitics read again after the tiles', which leaves the tiles' wires
@@ -611,18 +616,30 @@ were open in it or were not checked at all.
   of a 2 x 2 array against the chip's grid and rows and passes (section
   4.1); it reads shapes only. The LEF does not block the cut layers.
 - Power comes from a zero-delay simulation, so glitch power is left out.
-  The pins that the simulation's activity does not reach (at most 0.7%
-  of a level's pins in run top-route-ay, listed by the check) take the timer's propagated
+  The pins that the simulation's activity does not reach (at most 0.8%
+  of a level's pins in run top-route-az, listed by the check) take the timer's propagated
   activity instead (section 10.1).
 - Electromigration in the M9 pins was not measured.
-- Sign-off's mutants pass at both levels. Of the survivors of runs
-  tile-route-r and top-route-ay, tile 13, 16 and 110 and top 94 and 101
-  are now killed by the bench, and tile 19 and top 22 stand as
-  equivalent by committed comparisons. Tile mutant 23 survives: it
+- Sign-off's mutants pass at both levels. In runs tile-route-t and
+  top-route-az the survivors are tile 19 and 23 and top 22. Tile 19 and
+  top 22 stand as equivalent by committed comparisons. Tile mutant 23 survives: it
   changes ``res_data`` only while ``res_valid`` is low, inside a core
   reset that cuts a quad, a value that the interface does not define
   (bench README, section 5).
 - The stand-alone SDC files were read back in OpenSTA only.
+- A texel of zero weight, or a level 1 at ``tex_lod_frac`` 0, takes part
+  in the shared exponent (Matsu-TFU specification, sections 3.3 and 3.6,
+  as released). When its exponent lies 6 or more above that of a texel
+  that carries the weight, the result loses low bits: a texel centre of
+  1.5 beside slots of 65,504 gives 1.0, and a lod-0 lookup of 0.0010004
+  under a level 1 of 65,504 gives 0x3A820000 for 0x3A832000. RGBA16F and
+  D32F without compare are affected, and UNORM and compare results are
+  not.
+- Both sign-off modes hold ``scan_en`` by case analysis, low in ``func``
+  and high in ``shift``, so no path from ``scan_en`` to the scan flops'
+  SE pins or the clock gates' test enables is signed off, and the views
+  carry no ``scan_en`` arc. The flow's own mode times those paths with a
+  multicycle of four ``clk`` cycles and repairs their hold.
 
 13. Spare cells and metal-only changes
 ======================================

@@ -879,7 +879,8 @@ Records:
 - spares.rst: spare cells at both levels, ahead of release 1.3: runs
   tile-route-s, tile-route-t, top-place-az, top-grt-ax and top-route-az,
   the trial change at both levels, the single parasitics read of the own
-  checks and every own check on the build.
+  checks, every own check on the build, and release 1.3's clean build,
+  which rebuilt runs tile-route-t and top-route-az.
 - tile-place.rst: the tile's first placement.
 - top-place.rst: the top's first placement on the tile's views.
 - tfu_lane-route.rst: the tile's clock tree, routes (a) and (b) and its

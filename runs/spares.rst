@@ -367,3 +367,45 @@ committed ``runs/signoff.csv`` gives ``SIGNOFF PASS tfu_lane: 28 passed``,
 ``record`` among them. The top gives ``SIGNOFF PASS
 matsu_tfu: 31 passed``, ``record`` among them (6 threads, 90 minutes
 beside the rehearsal).
+
+7. Release build
+================
+
+Release 1.3 was built by ``make signoff`` (``SIGNOFF_THREADS=8``) in a
+fresh clone of commit b578e5d, beside the working copy, with an empty
+build folder. It ran with nothing else on 8 threads, beside work of 3 to
+4 threads. Its stages took the times below.
+
+================================ ==========
+Step                             Time
+================================ ==========
+Tile, synthesis to views         62 min
+Top, synthesis to views          105 min
+Tile sign-off (beside the top)   25 min
+Top sign-off, 12 threads         46 min
+Own checks, 3 at once            49 min
+Whole target                     4 h 22 min
+================================ ==========
+
+The tile's detailed route ended with 0 violations. The top's left 1
+marker, which the route repair cleared, as in run top-route-az. The build
+rebuilt runs tile-route-t and top-route-az: the spare lists, the macro's
+LEF and its pin order came out byte for byte as the committed files in
+``views/``. Sign-off's ``record`` check held every figure of both levels
+to ``runs/signoff.csv``, which those runs wrote. The closing lines of the
+two sign-off runs were:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tfu_lane: 28 passed; not applicable: frozen, macros, antenna, levels, goals, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS matsu_tfu: 31 passed; not applicable: frozen, antenna, faults
+
+The eleven own checks gave the figures of section 5. Among them were
+``flat_timing`` with setup +6.2 ps at SS and hold +6.8 ps at FF,
+``clock_tree`` with a flat ``clk`` of 514 ps at SS, skew 51 ps and port
+registers within 25 ps, and ``power_corners`` with 136.2, 159.8 and
+211.8 mW at SS, TT and FF. ``make signoff`` ended with status 0. The
+layout picture of the top, ``doc/images/matsu_tfu_route.png``, comes from
+this build.
