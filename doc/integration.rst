@@ -634,7 +634,7 @@ checked at all.
   1.5 beside slots of 65,504 gives 1.0, and a lod-0 lookup of 0.0010004
   under a level 1 of 65,504 gives 0x3A820000 for 0x3A832000. RGBA16F and
   D32F without compare are affected, and UNORM and compare results are
-  not.
+  not. The RTL after release 1.3 mends it, and has not been laid out.
 - Both sign-off modes hold ``scan_en`` by case analysis, low in ``func``
   and high in ``shift``, so no path from ``scan_en`` to the scan flops'
   SE pins or the clock gates' test enables is signed off, and the views
