@@ -46,10 +46,14 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ============================================================================
 
-# Sign-off holds the scan enable in each mode. The flow leaves it free, so
-# that shift paths get hold repair along with the functional ones.
-if {$::mode ne "flow"} {
-    set_case_analysis $shift [get_ports scan_en]
+# func holds the scan enable low. shift leaves it free, so that its paths to
+# the scan flops and the clock gates' test enables are signed off there: a
+# case value of 1 stops every path from it, and with the kit's Liberty
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1.
+# The flow leaves it free too, so that shift paths get hold repair with the
+# functional ones.
+if {$::mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # ============================================================================
@@ -160,14 +164,9 @@ if {!$shift} {
 # Exceptions
 # ============================================================================
 
-# Flow mode only. The scan enable is static in functional operation and
-# switches only in shift, at 4.0 ns. The flow times both in one run at the
-# core clock, so the enable gets four core cycles there (two of aclk).
-# Sign-off never runs this mode: func holds the enable by case analysis, so
-# no path from it is timed there, and shift times every path from it at
-# 4.0 ns with no exception. The exception allows 3,556 ps, less than the
-# 4,000 ps that shift allows, and hold stays at the launch edge as in shift,
-# so every path that it covers is timed at least as tightly in shift.
+# Flow mode only. The flow times the scan enable at the core clock, so it
+# gets four core cycles there (3,556 ps, two of aclk) and hold at the launch
+# edge. Sign-off times the same paths in shift, at 4.0 ns with no exception.
 if {$::mode eq "flow"} {
     set_multicycle_path -setup -end 4 -from [get_ports scan_en] -to [get_clocks clk]
     set_multicycle_path -hold  -end 3 -from [get_ports scan_en] -to [get_clocks clk]

@@ -47,10 +47,10 @@ if {$::mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-if {$shift} {
-    # Shift mode: every scan flop takes SI and every clock gate is open.
-    set_case_analysis 1 [get_ports scan_en]
-}
+# Shift mode leaves scan_en free, so that its paths to every SE pin and
+# clock-gate test enable are signed off there. A case value of 1 stops every
+# path from it, and with the kit's Liberty OpenSTA passes no rising edge
+# through an ICG whose SE is held at 1.
 
 # ----------------------------------------------------------------------------
 # Boundary
@@ -117,10 +117,10 @@ set_output_delay {*}$outside -max [expr {$shift ? 1000 : 550}] [get_ports scan_o
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 if {$::mode eq "flow"} {
-    # scan_en is timed in the flow as in shift mode: setup over four core
-    # cycles (3.56 ns, against the 4.0 ns shift period), hold at the same
-    # edge. At the core period its 2,000 SE pins would take over timing
-    # repair, which then strips buffers from the scan-enable tree.
+    # scan_en gets four core cycles in the flow (3.56 ns), and hold at the
+    # launch edge. Sign-off times the same paths in shift, at 4.0 ns. At the
+    # core period its 2,000 SE pins would take over timing repair, which then
+    # strips buffers from the scan-enable tree.
     set_multicycle_path -setup 4 -from [get_ports scan_en]
     set_multicycle_path -hold 3 -from [get_ports scan_en]
 }

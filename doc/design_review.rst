@@ -252,9 +252,10 @@ fix is given, and the run or check that shows the result is named.
        the tiles' leaves were padded (C12), an open item.
    * - C9
      - The flow-only multicycle on ``scan_en`` had no proof.
-     - The proof is written beside it in the SDC and in the specification,
-       section 11.
-     - Sign-off's ``shift`` mode.
+     - ``shift`` leaves ``scan_en`` free and times every path that the
+       exception covers at 4.0 ns with no exception (specification,
+       section 11).
+     - Sign-off's ``shift`` mode at both levels; ``flat_timing``.
    * - C10
      - The scan shift simulation failed once to compile at 8 jobs.
      - Verilation and compilation run as two steps.

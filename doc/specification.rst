@@ -931,15 +931,18 @@ against the 20 ps minimum with 10 ps of margin, and flat timing at FF across
 the hierarchy checks the boundary.
 
 The tile's Liberty views (SS, TT and FF) are written from its SDC without
-``set_driving_cell``, one corner a session. A driving cell would be counted
-into every arc (about 25 ps on this kit), and with several corners loaded
-every view would get the slow clock-to-output. Each input pin, the clock
-among them, carries its load range (``rise_capacitance_range`` and
-``fall_capacitance_range``) from its net at the least and the most, since
-``write_timing_model`` writes the most alone: on the tile's clock pin
-7.46 fF at SS against 6.32 fF at the least, with which the top's early
-clock reached the tiles 3.1 ps late on the views (run top-route-w). The
-macro's views carry the same ranges (``clk`` 2.33 to 2.92 fF at SS).
+``set_driving_cell``, one corner a session, in the flow's mode. Its
+``scan_en`` is free there, so the views carry the setup and hold arcs of
+``scan_en`` that the top times in ``shift`` (section 11). A driving cell
+would be counted into every arc (about 25 ps on this kit), and with several
+corners loaded every view would get the slow clock-to-output. Each input
+pin, the clock among them, carries its load range
+(``rise_capacitance_range`` and ``fall_capacitance_range``) from its net at
+the least and the most, since ``write_timing_model`` writes the most alone:
+on the tile's clock pin 7.46 fF at SS against 6.32 fF at the least, with
+which the top's early clock reached the tiles 3.1 ps late on the views (run
+top-route-w). The macro's views carry the same ranges (``clk`` 2.33 to 2.92
+fF at SS).
 
 The tile's views are internal to the top's closure. They serve the top's
 placement, tree, repair and timing on views, and are judged only against
@@ -965,22 +968,30 @@ Two modes are timed, as below.
 Mode   ``clk``  ``aclk`` scan_en   Port budgets
 ====== ======== ======== ========= ======================================
 func   889 ps   1,778 ps Low       Matsu-TFU interface, section 6
-shift  4.0 ns   4.0 ns   High      1.0 ns in and out for every port
+shift  4.0 ns   4.0 ns   Free      1.0 ns in and out for every port
 ====== ======== ======== ========= ======================================
 
 Setup and hold are checked in both modes at SS and FF, with 5% OCV and an
 uncertainty of 27 ps for setup and 8 ps for hold.
 
+``func`` holds ``scan_en`` low by case analysis, so no path from it is
+timed there. ``shift`` leaves ``scan_en`` free, because a case value stops
+every path from the pin that holds it, and with the kit's Liberty OpenSTA
+passes no rising edge through a clock gate whose test enable is held high.
+Every path from ``scan_en`` to the SE pin of a scan flop and to the test
+enable of a clock gate is therefore timed in ``shift``, at 4.0 ns against
+its 1.0 ns budget, with hold at the launch edge and no exception. The flops
+behind the clock gates and the functional D paths are timed there at 4.0 ns
+too. At the top, the paths into the tiles end on the tile views' arcs of
+``scan_en``, and flat timing of the macro times them to every tile flop.
+
 The flow itself times a third mode, ``flow``, which is ``func`` with
 ``scan_en`` left free, so that shift paths get hold repair with the
 functional ones. Paths from ``scan_en`` get four ``clk`` cycles there (two
-of ``aclk``), 3,556 ps, and hold at the launch edge. The exception loosens
-no signed-off limit. ``func`` holds ``scan_en`` constant, so no path from it
-is timed there, and ``shift`` times every path from it at 4.0 ns with no
-exception and hold at the launch edge. Every path that the exception covers
-is therefore signed off at a limit at least as tight as the one that the
-flow used. The corners of the kit
-are listed below.
+of ``aclk``), 3,556 ps, and hold at the launch edge. Sign-off never runs
+this mode, and ``shift`` times the same paths without the exception.
+
+The corners of the kit are listed below.
 
 ======= ======== ============ =============================================
 Corner  Supply   Temperature  Use
