@@ -59,12 +59,14 @@ Each SDC file is written by OpenSTA (``write_sdc``) after the macro's own
 constraints have been read with the mode set, on the routed macro with its
 parasitics and all three corners loaded. Every clock, port delay and case
 analysis is resolved, and nothing is sourced. Times are in ps and loads in
-fF, the units of the kit's Liberty. The port delays count from the clock
-pin of the register nearest the mean clock arrival at every corner
-(``-reference_pin``), which is inside the macro, so these files serve
-timing of the macro's netlist with its parasitics and not of the Liberty
-model. The build checks that each file holds both clocks, the case analysis
-of ``scan_en`` and a minimum and a maximum delay at every port. Read back in
+fF, the units of the kit's Liberty. The port delays count from the clock pin
+of the register nearest the mean clock arrival at every corner
+(``-reference_pin``), which is inside the macro, so these files serve timing
+of the macro's netlist with its parasitics and not of the Liberty model. The
+build checks that each file holds both clocks and a minimum and a maximum
+delay at every port, that the ``func`` file holds ``scan_en`` low and the
+``shift`` file leaves it free, and that ``shift`` times setup and hold from
+``scan_en`` into the macro's own flops and all sixteen tiles. Read back in
 OpenSTA on the netlist and SPEF of the hand-off at SS, the ``func`` file
 gives a setup slack of +1.5 ps, as the sign-off run did.
 
@@ -355,12 +357,13 @@ against ``clk``.
 The macro has an early and a late Liberty view at each of SS, TT and FF
 (``matsu_tfu_CORNER_early.lib`` and ``matsu_tfu_CORNER_late.lib``). Both are
 written from flat timing of the routed macro, with every tile netlist linked
-in with its own parasitics, in ``func`` mode. The 5% OCV of the Matsu-TFU
-specification is already in their values. Each input pin, the clocks
-among them, carries its load range (``rise_capacitance_range`` and
-``fall_capacitance_range``) besides its most capacitance. A chip timer reads the late view
-for max analysis and the early view for min analysis, and does not derate
-the macro again. The arcs of the two views are given below.
+in with its own parasitics, in ``func`` mode with ``scan_en`` left free. The
+5% OCV of the Matsu-TFU specification is already in their values. Each input
+pin, the clocks among them, carries its load range
+(``rise_capacitance_range`` and ``fall_capacitance_range``) besides its most
+capacitance. A chip timer reads the late view for max analysis and the early
+view for min analysis, and does not derate the macro again. The arcs of the
+two views are given below.
 
 ============================== ======================================= =======================================
 Arc                            Late view                               Early view
@@ -377,9 +380,10 @@ clock tree and holds no clock uncertainty, which the chip adds. The clock
 tree paths serve clock balancing only. The checks are single values and do
 not vary with the slew at the pins. Each clock-to-output table gives the
 timed value at the 10 fF of the port budgets and follows the slope of the
-port's driver at other loads. ``scan_en`` has no arcs, since ``func`` mode
-holds it low. ``scan_in[55]`` and ``scan_out[55]`` have their arcs on
-``aclk``.
+port's driver at other loads. ``scan_en`` has setup and hold arcs on
+``clk`` and ``aclk``, which the chip times in ``shift``. In ``func`` the
+chip holds ``scan_en`` low, so they are not timed there. ``scan_in[55]``
+and ``scan_out[55]`` have their arcs on ``aclk``.
 
 With one corner a session, OpenSTA reads the views as below, where
 ``u_tfu`` stands for the macro's instance in the chip.
@@ -479,11 +483,13 @@ The two modes are given below.
 Mode   scan_en   clk      aclk     Port budgets
 ====== ========= ======== ======== ==========================================
 func   Low       889 ps   1,778 ps Matsu-TFU interface, section 6
-shift  High      4.0 ns   4.0 ns   1.0 ns in and out on every port
+shift  Free      4.0 ns   4.0 ns   1.0 ns in and out on every port
 ====== ========= ======== ======== ==========================================
 
-In ``shift`` every clock gate is open, because ``scan_en`` is the test
-enable of every gate.
+The chains shift while ``scan_en`` is high, and every clock gate is then
+open, because ``scan_en`` is the test enable of every gate. The ``shift``
+constraints leave ``scan_en`` free, so that its own paths, to the scan
+flops and the clock gates, are timed at 4.0 ns with its 1.0 ns budget.
 
 10. Power and supply
 ====================

@@ -16,8 +16,10 @@ read_db $::tile_build/final.odb
 # ::clock_tree_built, so that its port delays carry no reference pin, which
 # OpenSTA can neither replace nor unset; write_timing_model sets the port
 # delays aside anyway. The tree is propagated here, and its insertion goes
-# into the arcs.
+# into the arcs. The flow's mode leaves scan_en free, so that the views carry
+# its arcs, which the top times in shift mode.
 read_spef $::tile_build/final.spef
+set ::mode flow
 set ::sdc_driving_cell {}
 read_tile_sdc
 set_propagated_clock [all_clocks]
@@ -210,10 +212,14 @@ foreach name $inputs {
     }
     append head [capacitance_range $pin_caps $name]
 
-    # The margins measured without derates must equal those written
+    # The margins measured without derates must equal those written, and
+    # scan_en must have both checks, which the top times in shift
     set written {}
     foreach {- check rise fall} [regexp -all -inline {timing_type : (setup|hold)_rising;\s+rise_constraint\(scalar\) \{\s+values\("(\S+)"\);\s+\}\s+fall_constraint\(scalar\) \{\s+values\("(\S+)"\);} $block] {
         dict set written $check [list rise $rise fall $fall]
+    }
+    if {$name eq "scan_en" && [lsort [dict keys $written]] ne {hold setup}} {
+        error "scan_en has the checks '[dict keys $written]' in $view, not setup and hold"
     }
     set measured [expr {[dict exists $written_margins $name] ? [dict get $written_margins $name] : {}}]
     if {[lsort [dict keys $written]] ne [lsort [dict keys $measured]]} {

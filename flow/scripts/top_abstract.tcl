@@ -118,6 +118,11 @@ set ::sdc_driving_cell {}
 set ::clock_tree_built 0
 strictly read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# scan_en is left free, so that the views carry its setup and hold arcs,
+# which the chip times in shift mode. The chip's func mode holds it low.
+unset_case_analysis [get_ports scan_en]
+
 strictly read_spef $::env(TOP_SPEF)
 foreach tile $tiles {
     strictly read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
@@ -251,6 +256,7 @@ foreach view {early late} {
     set group ""
     set index {}
     set counts [dict create]
+    set found [dict create]
     set result {}
     foreach line $lines {
         if {[regexp {^(\s*library\s*\(\s*)\S+?(\s*\)\s*\{.*)$} $line -> head tail]} {
@@ -315,15 +321,24 @@ foreach view {early late} {
             if {[llength $replaced]} {
                 set line "$head[join [lmap value $replaced { format %.5f $value }] ,]$tail"
                 dict incr counts $type
+                dict set found $pin $related $type 1
             }
         }
         lappend result $line
     }
 
-    # Each kind of arc must have been found and rewritten
+    # Each kind of arc must have been found and rewritten, and scan_en must
+    # have its checks on both clocks
     foreach type {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path capacitance_range} {
         if {![dict exists $counts $type]} {
             error "$frame: no $type values replaced"
+        }
+    }
+    foreach clock {clk aclk} {
+        foreach type {setup_rising hold_rising} {
+            if {![dict exists $found scan_en $clock $type]} {
+                error "$frame: scan_en has no $type arc on $clock"
+            }
         }
     }
     puts "$view view: [join [lmap {type count} $counts { string cat "$count $type" }] {, }]"

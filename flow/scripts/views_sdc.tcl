@@ -60,7 +60,7 @@ write_sdc -no_timestamp $sdc
 # Checks
 # ============================================================================
 
-# Both clocks, the case analysis of scan_en, a minimum and a maximum delay
+# Both clocks, scan_en held low in func alone, a minimum and a maximum delay
 # at every port, and no source command
 set stream [open $sdc]
 set text [read $stream]
@@ -74,9 +74,12 @@ foreach clock {clk aclk} {
         lappend faults "no create_clock on $clock"
     }
 }
-set level [expr {$mode eq "shift"}]
-if {![regexp -line "^set_case_analysis $level \\\[get_ports \\{scan_en\\}\\\]$" $text]} {
-    lappend faults "no case analysis of scan_en for $mode"
+set held [regexp -line {^set_case_analysis (\S+) \[get_ports \{scan_en\}\]$} $text -> level]
+if {$mode eq "func" && !($held && $level eq "0")} {
+    lappend faults "no case analysis of 0 on scan_en for func"
+}
+if {$mode eq "shift" && $held} {
+    lappend faults "case analysis of $level on scan_en for shift"
 }
 set delays {}
 foreach {line command side port} [regexp -all -inline -line \
@@ -93,8 +96,45 @@ foreach port [concat [all_inputs] [all_outputs]] {
         }
     }
 }
+
+# Paths from scan_en, through the tile views' arcs into every tile: setup
+# and hold in shift, none in func. The port's own slack property reads a
+# number under case analysis too, so the paths are searched instead.
+proc finite {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e29}
+}
+set scan_slack {}
+foreach side {max min} {
+    set slacks [lmap end [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1] {
+        get_property $end slack
+    }]
+    set timed [llength $slacks]
+    if {$mode eq "shift" && !$timed} {
+        lappend faults "no $side path from scan_en in shift"
+    }
+    if {$mode eq "func" && $timed} {
+        lappend faults "a $side path from scan_en in func"
+    }
+    lappend scan_slack [expr {$timed ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
+}
+set tiles [get_cells -filter "ref_name == tfu_lane" *]
+if {[llength $tiles] != 16} {
+    lappend faults "[llength $tiles] tfu_lane instances, not 16"
+}
+set untimed {}
+foreach tile $tiles {
+    set pin [get_pins [get_full_name $tile]/scan_en]
+    if {![finite [get_property $pin slack_max]] || ![finite [get_property $pin slack_min]]} {
+        lappend untimed [get_full_name $pin]
+    }
+}
+if {$mode eq "shift" && [llength $untimed]} {
+    lappend faults "no setup or hold arc at [llength $untimed] tile pins, first [lindex $untimed 0]"
+}
+
 if {[llength $faults]} {
     file rename -force $sdc $sdc.bad
     error "[file tail $sdc] is not complete:\n[join [lrange $faults 0 19] \n]"
 }
-puts "views: [file tail $sdc] holds [dict size $delays] ports with their delays"
+puts "views: [file tail $sdc] holds [dict size $delays] ports with their delays,\
+    scan_en setup [lindex $scan_slack 0] and hold [lindex $scan_slack 1] ps"
