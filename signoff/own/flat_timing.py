@@ -50,7 +50,7 @@ def read_summary(path):
     for line in pathlib.Path(path).read_text().splitlines():
         words = line.split()
         if len(words) >= 2 and words[0] in ("setup_slack", "hold_slack", "into_max", "into_min",
-                                            "out_of_max", "out_of_min"):
+                                            "out_of_max", "out_of_min", "scan_en_setup", "scan_en_hold"):
             summary[words[0]] = (number(words[1]), " ".join(words[2:]))
         elif len(words) == 4 and words[0] == "clock":
             summary[("clock", words[1])] = (float(words[2]), float(words[3]))
@@ -156,6 +156,19 @@ def body():
                     failures.append(f"{corner} {mode} flat setup slack {setup:.1f} ps")
                 if hold < 0:
                     failures.append(f"{corner} {mode} flat hold slack {hold:.1f} ps")
+
+            # Paths from scan_en: timed in shift, none in func, which holds it low
+            for check in ("setup", "hold"):
+                if f"scan_en_{check}" not in flat:
+                    raise own.CannotRun(f"flat_{corner}_{mode}.summary gives no scan_en_{check}")
+                slack, endpoint = flat[f"scan_en_{check}"]
+                timed = slack != INFINITE
+                if timed:
+                    figures.append(f"{corner} {mode} scan_en {check} {slack:.1f} at {endpoint}")
+                if mode == "shift" and not timed:
+                    failures.append(f"{corner} shift: no {check} path from scan_en")
+                if mode == "func" and timed:
+                    failures.append(f"{corner} func: {check} path from scan_en to {endpoint}, which func holds low")
             for side, rank, slack, start, end, launch, capture, common in read_paths(out / f"flat_{corner}_{mode}.paths"):
                 check = "setup" if side == "max" else "hold"
                 paths_report.append(f"{corner:6} {mode:5} {check:5} {rank:4} {slack:8.2f}  "

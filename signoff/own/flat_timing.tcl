@@ -47,10 +47,26 @@ read_again_probe [lindex $tiles 0]
 # Worst slack and paths
 # ----------------------------------------------------------------------------
 
+# The worst path from a port: {slack endpoint}, or {INF -} where none is timed
+proc worst_path_from {port side} {
+    set worst {INF -}
+    foreach end [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $end slack]
+        if {[lindex $worst 0] eq "INF" || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $end endpoint]]]
+        }
+    }
+    return $worst
+}
+
 if {$part eq "slack"} {
     set summary [open $::out/flat_${::corner}_$mode.summary w]
     puts $summary "setup_slack [format_slack [sta::worst_slack -max]]"
     puts $summary "hold_slack  [format_slack [sta::worst_slack -min]]"
+    foreach side {max min} check {setup hold} {
+        lassign [worst_path_from scan_en $side] slack endpoint
+        puts $summary "scan_en_$check [format_slack $slack] $endpoint"
+    }
     close $summary
 
     set table [open $::out/flat_${::corner}_$mode.paths w]

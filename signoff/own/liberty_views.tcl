@@ -31,15 +31,15 @@ if {$side eq "flat"} {
 # Constraints
 # ----------------------------------------------------------------------------
 # Both sides take the same constraints at the macro's pins: clocks that are
-# ideal up to the pins and propagated beyond, the func mode's scan enable,
-# and the SDC's load, uncertainty and 5% derates. The macro's own SDC cannot
-# serve, since it counts the port delays from a register inside the macro.
-# The views hold their derates already, so the macro instance takes none.
+# ideal up to the pins and propagated beyond, the SDC's load, uncertainty
+# and 5% derates, and scan_en free, as the views are written, so that its
+# arcs are compared too. The macro's own SDC cannot serve, since it counts
+# the port delays from a register inside the macro. The views hold their
+# derates already, so the macro instance takes none.
 
 create_clock -name clk  -period 889  [get_ports clk]
 create_clock -name aclk -period 1778 [get_ports aclk]
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_en]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 set_load 10 [all_outputs]
