@@ -629,6 +629,10 @@ were open in it or were not checked at all.
   reset that cuts a quad, a value that the interface does not define
   (bench README, section 5).
 - The stand-alone SDC files were read back in OpenSTA only.
+- The views and SDC files of release 1.2 and earlier hold ``scan_en`` at
+  1 in ``shift`` and carry no arc of ``scan_en``, so a chip timed on them
+  does not see the scan enable's paths. The views that the flow writes
+  now carry them (``runs/scan-enable.rst``).
 
 13. Spare cells and metal-only changes
 ======================================

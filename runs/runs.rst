@@ -915,3 +915,6 @@ Records:
   tile-route-q and top-route-ax), the views' parasitics and the own
   check liberty_views, and release 1.2's clean build (runs tile-route-r
   and top-route-ay).
+- scan-enable.rst: the scan enable timed in ``shift`` at both levels on
+  the layout of the release 1.3 build, before and after the constraints'
+  change, with the views and own checks that carry its arcs.
