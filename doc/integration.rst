@@ -645,7 +645,11 @@ checked at all.
   and high in ``shift``, so no path from ``scan_en`` to the scan flops'
   SE pins or the clock gates' test enables is signed off, and the views
   carry no ``scan_en`` arc. The flow's own mode times those paths with a
-  multicycle of four ``clk`` cycles and repairs their hold.
+  multicycle of four ``clk`` cycles and repairs their hold. The same holds
+  for the views and SDC files of earlier releases. The constraints after
+  release 1.3 leave ``scan_en`` free in ``shift``, and the views that the
+  flow writes now carry its arcs. On release 1.3's layout every path from
+  ``scan_en`` meets setup and hold (``runs/scan-enable.rst``).
 
 13. Spare cells and metal-only changes
 ======================================
