@@ -276,6 +276,6 @@ and the other figures are as before.
   and rewrites the tile views (``tile_abstract.tcl``) and the macro views
   (``top_abstract.tcl``). The flow's own mode reads the same commands as
   before, so its layout should not move. The tile views come out byte for
-  byte, and the macro views gain the four arcs of ``scan_en``, so
-  ``matsu_tfu_shift.sdc`` and the macro views of release 1.3 must come
-  from that build.
+  byte, and the macro views gain the four arcs of ``scan_en``. Release
+  1.3's macro views and ``matsu_tfu_shift.sdc`` were written before this
+  change and lack them, so the next hand-off's must come from that build.
