@@ -126,6 +126,38 @@ if {$pass eq "repair" && $markers} {
         return ""
     }
 
+    # The tiles' M4 pins sit on their side edges, 48 to 96 nm apart, and
+    # their wires reach them through the strip. In the first build of commit
+    # 469e019 the strip beside an M4 spacing marker at tile 13's west edge
+    # stood in the way of that tile's op_weight pins: the router left 25
+    # shorts between the strip and those nets after all its passes, in 64
+    # minutes, and the marker's own net moved 1.25 um south of the strip,
+    # where the check found it again. Rerouted with no strip, that net came
+    # back to the same place, as op_valid[14] did in run top-route-q. Where
+    # a tile's pin on the marker's layer reaches the strip, within 0.2 um of
+    # the edge, the strip therefore covers the marker's own track alone,
+    # and is left out if a pin lies on that track too.
+    proc tile_pin_beside {box layer} {
+        foreach tile $::tiles {
+            set outline [$tile getBBox]
+            if {[$outline yMax] <= [$box yMin] || [$outline yMin] >= [$box yMax]} continue
+            if {[$outline xMin] > [$box xMax] || [$outline xMax] < [$box xMin]} continue
+            foreach iterm [$tile getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set shape [$iterm getBBox]
+                if {[$shape yMax] <= [$box yMin] || [$shape yMin] >= [$box yMax]} continue
+                if {[$shape xMin] > [$box xMax] + round(0.2 * $::dbu)
+                    || [$shape xMax] < [$box xMin] - round(0.2 * $::dbu)} continue
+                foreach mpin [[$iterm getMTerm] getMPins] {
+                    foreach geometry [$mpin getGeometry] {
+                        if {[$geometry getTechLayer] eq $layer} { return "[$tile getName]/[[$iterm getMTerm] getName]" }
+                    }
+                }
+            }
+        }
+        return ""
+    }
+
     # That blockage alone moved the short of g_sample[2].u_slice/_0319_ at
     # tile 10 from y = 141.5 to 143.1 um in run top-route-v, where it
     # stayed: the net's three pins lie within 0.7 um of the west strip's
@@ -201,6 +233,16 @@ if {$pass eq "repair" && $markers} {
         if {$under ne ""} {
             puts "route_fix: $under has signal pins under the $layer marker at ($x0, $y0), no blockage"
             continue
+        }
+        set pin [tile_pin_beside $box $tech_layer]
+        if {$pin ne ""} {
+            $box init [$box xMin] [expr {round($y0 * $dbu)}] [$box xMax] [expr {round($y1 * $dbu)}]
+            set track_pin [tile_pin_beside $box $tech_layer]
+            if {$track_pin ne ""} {
+                puts "route_fix: the tile's pin $track_pin on $layer lies at the marker at ($x0, $y0), no blockage"
+                continue
+            }
+            puts "route_fix: the tile's pin $pin on $layer reaches the strip beside the marker at ($x0, $y0), strip on the marker's own track"
         }
         lappend blockages [odb::dbObstruction_create $block $tech_layer \
             [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
