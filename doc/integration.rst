@@ -640,7 +640,9 @@ checked at all.
   1.5 beside slots of 65,504 gives 1.0, and a lod-0 lookup of 0.0010004
   under a level 1 of 65,504 gives 0x3A820000 for 0x3A832000. RGBA16F and
   D32F without compare are affected, and UNORM and compare results are
-  not. The RTL after release 1.3 mends it, and has not been laid out.
+  not. The RTL after release 1.3 mends it. Its tile is laid out and signed
+  off (run tile-route-u); its top is not, so no macro view of the mended
+  RTL exists yet.
 - Both sign-off modes hold ``scan_en`` by case analysis, low in ``func``
   and high in ``shift``, so no path from ``scan_en`` to the scan flops'
   SE pins or the clock gates' test enables is signed off, and the views
@@ -649,7 +651,17 @@ checked at all.
   for the views and SDC files of earlier releases. The constraints after
   release 1.3 leave ``scan_en`` free in ``shift``, and the views that the
   flow writes now carry its arcs. On release 1.3's layout every path from
-  ``scan_en`` meets setup and hold (``runs/scan-enable.rst``).
+  ``scan_en`` meets setup and hold (``runs/scan-enable.rst``), and on the
+  branch's tile (run tile-route-u) sign-off times them in ``shift`` with
+  +1,868.3 ps of setup at SS.
+- A spare's open output pin is no obstacle to the router, so another
+  net's wire may cross it. The trial change of section 13.2 holds every
+  other wire as it stands and cannot move such a wire: on the branch's
+  tile (run tile-route-u) the tile's trial, with cluster 5's inverters,
+  stopped with one M2 short between its new net and net ``_15477_`` on
+  the output pin of ``spare_5_inv_large`` (``runs/mended-build.rst``,
+  section 3). A change that meets such a wire must free that net as well,
+  or take another cluster's spare.
 
 13. Spare cells and metal-only changes
 ======================================
@@ -664,7 +676,10 @@ copies at once. Each spare is named after its cluster and function, as in
 ``spare_channel_4_2_buf_large`` in the top. The spare lists give every
 spare cell with its cell, the centre of its placed outline in um and its
 region, as written by ``flow/scripts/spare_list.py`` from the routed
-databases of the build before release 1.3. They are committed as
+databases: the tile's from run tile-route-u of the branch after release
+1.3, and the top's from run top-route-az of release 1.3 until the top is
+built again (release 1.3's lists are those at its commit). They are
+committed as
 ``views/tfu_lane_spares.txt`` and ``views/matsu_tfu_spares.txt``, copied
 to ``build/views`` by ``make views``, and held equal to each build by
 sign-off's ``rebuilt`` check.

@@ -872,6 +872,39 @@ Records of the runs that decided something are listed below the table.
      - 0
      - 23,402
      - 3,786
+   * - tile-route-u
+     - 469e019, clean build (mended RTL and SDC; spare list renewed in
+       a691c8e)
+     - sign-off: SIGNOFF PASS, 28 checks with ``--release``
+     - 9.8
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 20,474
+     - 2,772
+   * - top-route-ba
+     - 469e019, clean build; tile-route-u's views
+     - route repair: its check left 1 M4 spacing marker at tile 13's
+       west edge; stopped there
+     - -72.4 (global route)
+     - -1,812 (global route)
+     - -4.0 (global route)
+     - 1
+     - 1
+     - 23,361
+     - 3,781
+   * - top-route-bb
+     - top-route-ba's routed database, route repair of commit bf37407
+     - route repair: 1 M4 spacing marker at tile 13's west edge after
+       40 passes, 0.96 um north of the blocked track; stopped
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - 1
+     - 23,361
+     - 3,781
 
 Records:
 
@@ -919,3 +952,6 @@ Records:
 - scan-enable.rst: the scan enable timed in ``shift`` at both levels on
   the layout of the release 1.3 build, before and after the constraints'
   change, with the views and own checks that carry its arcs.
+- mended-build.rst: the first build of the mended RTL and constraints
+  (runs tile-route-u, top-route-ba and top-route-bb), the tile's sign-off,
+  the tile's trial change on it and the top's route repair.
