@@ -133,10 +133,12 @@ if {$pass eq "repair" && $markers} {
     # shorts between the strip and those nets after all its passes, in 64
     # minutes, and the marker's own net moved 1.25 um south of the strip,
     # where the check found it again. Rerouted with no strip, that net came
-    # back to the same place, as op_valid[14] did in run top-route-q. Where
-    # a tile's pin on the marker's layer reaches the strip, within 0.2 um of
-    # the edge, the strip therefore covers the marker's own track alone,
-    # and is left out if a pin lies on that track too.
+    # back to the same place, as op_valid[14] did in run top-route-q, and
+    # with the strip on the marker's own track alone it ended 0.96 um
+    # further north (run top-route-bb). Where a tile's pin on the marker's
+    # layer reaches the strip, within 0.2 um of the edge, the strip is
+    # therefore laid on each track without such a pin, 2 um beyond the
+    # marker to the north and south, and the pins' tracks stay open.
     proc tile_pin_beside {box layer} {
         foreach tile $::tiles {
             set outline [$tile getBBox]
@@ -236,13 +238,22 @@ if {$pass eq "repair" && $markers} {
         }
         set pin [tile_pin_beside $box $tech_layer]
         if {$pin ne ""} {
-            $box init [$box xMin] [expr {round($y0 * $dbu)}] [$box xMax] [expr {round($y1 * $dbu)}]
-            set track_pin [tile_pin_beside $box $tech_layer]
-            if {$track_pin ne ""} {
-                puts "route_fix: the tile's pin $track_pin on $layer lies at the marker at ($x0, $y0), no blockage"
-                continue
+            set grid [$block findTrackGrid $tech_layer]
+            set half [expr {[$tech_layer getWidth] / 2}]
+            set free 0
+            set held 0
+            foreach track [$grid getGridY] {
+                if {$track < round(($y0 - 2.0) * $dbu) || $track > round(($y1 + 2.0) * $dbu)} continue
+                set piece [odb::Rect]
+                $piece init [$box xMin] [expr {$track - $half}] [$box xMax] [expr {$track + $half}]
+                if {[tile_pin_beside $piece $tech_layer] ne ""} { incr held; continue }
+                lappend blockages [odb::dbObstruction_create $block $tech_layer \
+                    [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]]
+                incr free
             }
-            puts "route_fix: the tile's pin $pin on $layer reaches the strip beside the marker at ($x0, $y0), strip on the marker's own track"
+            puts "route_fix: the tile's pins on $layer reach the strip beside the marker at ($x0, $y0):\
+                $free tracks without a pin blocked, $held with a pin left open, 2 um beyond the marker"
+            continue
         }
         lappend blockages [odb::dbObstruction_create $block $tech_layer \
             [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
