@@ -105,8 +105,8 @@ the same method routed both levels' changes with no violation
 (``runs/spares.rst``, section 3). The trial of the top was not run on
 this build. The integration notes list the weakness (section 12).
 
-4. Top, runs top-route-ba and top-route-bb
-==========================================
+4. Top, runs top-route-ba to top-route-bc
+============================================
 
 4.1 Flow to detailed routing
 ----------------------------
@@ -181,12 +181,23 @@ the top has no repaired database.
 
 The marker is the same each time: an M4 wire of ``op_last[14]``, lane
 14's net, ends 61 nm from tile 13's west edge, and the router counts a
-metal spacing violation against the tile's M4 obstruction. The flow blocks the M3 and M7 tracks within a via's reach of every
-tile's side edge in each route, but not M4, the layer of the tiles' side
-pins. A repair that moves the wire along the edge does not remove it;
-the route itself must keep M4 line ends off the tiles' edges between
-their pins, and that needs a new route of the top (about 64 minutes,
-then the ECO).
+metal spacing violation against the tile's M4 obstruction. The flow
+blocks the M3 and M7 tracks within a via's reach of every tile's side
+edge in each route, but not M4, the layer of the tiles' side pins.
+
+4.4 Route repair, run top-route-bc
+----------------------------------
+
+The repair of commit 89897aa lays the strip on each M4 track without a
+tile pin, 2 um beyond the marker to the north and south, and leaves the
+pins' tracks open: 39 tracks blocked and 44 left open beside tile 13. Run
+top-route-bc ran it from run top-route-ba's routed database on 8 threads.
+It reached 0 markers in 1,610 s (94 after its first pass, 1 from the
+seventh, 0 at the end), and its check, with the blockages gone, left 0
+in 795 s. The stage passed and wrote the top's repaired database.
+
+The top's ECO, final stage, GDS, views and sign-off did not run on it,
+and no own check ran.
 
 .. image:: ../doc/images/tfu_lane_route_u.png
    :width: 600
@@ -196,9 +207,10 @@ The picture shows run tile-route-u's routed tile as the flow drew it.
 5. Not done in this build
 =========================
 
-- The top of the mended RTL is not routed clean, so it has no ECO, GDS,
-  views or sign-off, and no own check ran on the build. The top's figures
-  in ``runs/signoff.csv`` stay those of release 1.3.
+- The top of the mended RTL is routed clean after its repair (run
+  top-route-bc), but has no ECO, GDS, views or sign-off, and no own check
+  ran on the build. The top's figures in ``runs/signoff.csv`` stay those
+  of release 1.3.
 - The top's trial change did not run on this build, and the tile's
   stopped (section 3).
 - ``runs/signoff.csv`` was not renewed: the tile's figures lie within its

@@ -905,6 +905,16 @@ Records of the runs that decided something are listed below the table.
      - 1
      - 23,361
      - 3,781
+   * - top-route-bc
+     - top-route-ba's routed database, route repair of commit 89897aa
+     - route repair: 0 markers, and 0 in its check; no ECO or sign-off yet
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - 0
+     - 23,361
+     - 3,781
 
 Records:
 
@@ -953,5 +963,5 @@ Records:
   the layout of the release 1.3 build, before and after the constraints'
   change, with the views and own checks that carry its arcs.
 - mended-build.rst: the first build of the mended RTL and constraints
-  (runs tile-route-u, top-route-ba and top-route-bb), the tile's sign-off,
+  (runs tile-route-u and top-route-ba to top-route-bc), the tile's sign-off,
   the tile's trial change on it and the top's route repair.
