@@ -500,4 +500,4 @@ run that covers each, so far as it has been run.
        stands with a committed comparison.
      - ``tb/runs.txt`` keeps eleven runs; ``tb/README.rst``, section 5,
        names the run or comparison for each mutant. Tile mutant 23 is
-       still a survivor.
+       still a survivor (24 in the draw of release 1.4's RTL).

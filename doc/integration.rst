@@ -18,12 +18,12 @@ SRAM. The chip places 64 copies, one beside each shader core.
 
 The macro is 224.640 x 424.710 um (Matsu-TFU specification, section 6.1).
 It is routed, its GDS holds the sixteen tile layouts, and its views are
-written from the routed database. The run of record is release 1.3's clean
-build, runs tile-route-t and top-route-az, which gave SIGNOFF PASS at both
-levels with the release bars and every own check passing. Release 1.3
-keeps release 1.1's outline, pins, pin order and M8 and M9 straps, and
-adds spare cells at both levels (section 13). Figures that name an older run are marked so. The open
-items are listed in section 12.
+written from the routed database. The runs of record are release 1.4's
+build, runs tile-route-u and top-route-bc, which gave SIGNOFF PASS at both
+levels with the release bars and every own check passing. Release 1.4
+keeps release 1.1's outline, pins, pin order and M8 and M9 straps and
+release 1.3's spare cells at both levels (section 13). Figures that name
+an older run are marked so. The open items are listed in section 12.
 
 2. Views
 ========
@@ -248,8 +248,8 @@ LEF blockages       Every blockage covers the outline, and every metal layer
 The results on the GDS and LEF of run top-route-ae (release 1.1) are
 given below. Every run counts 4 copies, 168 M9 straps, 316 M8 straps,
 25,152 rail pins and 13 blocked layers. On the builds of release 1.2
-(run top-route-ay) and release 1.3 (run top-route-az) the check passes at
-226.8 x 432.0 um with the same counts; the failing pitches were not run
+(run top-route-ay), release 1.3 (run top-route-az) and release 1.4 (run
+top-route-bc) the check passes at 226.8 x 432.0 um with the same counts; the failing pitches were not run
 again there.
 
 =============== ======= ===================================================
@@ -289,7 +289,7 @@ The check is made on the chip's own clock arrival at the two pins.
 The chip balances the macro against the texture cache and the shader core
 on the clock arrival at the macro's registers. The earliest and latest
 rising arrivals at the flops, the tiles' flops included, are listed below
-in ps from the pin with 5% OCV (run top-route-az, own check
+in ps from the pin with 5% OCV (run top-route-bc, own check
 ``clock_tree``, ``clock_insertion.rpt``). They count from an ideal
 transition at the pin with no driving cell, as the clock tree paths of the
 early and the late Liberty views give them, so the chip's own driver and
@@ -301,9 +301,9 @@ falling edge's paths, which no register uses.
 Corner ``clk``     ``clk``     ``aclk``     ``aclk``
        earliest    latest      earliest     latest
 ====== =========== =========== ============ ============
-SS     398.1       513.9       436.1        512.4
-TT     311.1       400.4       328.3        383.5
-FF     259.7       335.0       265.6        309.0
+SS     398.6       514.9       436.6        513.7
+TT     312.2       400.2       328.8        384.7
+FF     261.8       333.9       266.0        310.1
 ====== =========== =========== ============ ============
 
 Inside the macro the insertion delay of either clock must be at most 595 ps
@@ -311,9 +311,9 @@ from the pin to any flop at SS with OCV, and the skew within 100 ps
 (Matsu-TFU specification, section 7.2). The own check ``clock_tree``
 measures it from the pin in the same way, flat at SS, TT and FF, and fails
 if a rising clock tree path of the views differs from its own arrivals by
-more than 1 ps. In run top-route-az the views' paths agree with it within
-0.00 ps on both edges at every corner, and the insertion at SS is 513.9 ps
-for ``clk`` and 512.4 ps for ``aclk``, with 51 ps of skew on ``clk``.
+more than 1 ps. In run top-route-bc the views' paths agree with it within
+0.00 ps on both edges at every corner, and the insertion at SS is 514.9 ps
+for ``clk`` and 513.7 ps for ``aclk``, with 48 ps of skew on ``clk``.
 
 The macro's SDC gives every input a ``BUFx4_ASAP7_75t_L`` as its driving
 cell, which the port budgets of section 6 assume. Read with that driver
@@ -457,7 +457,7 @@ The scan ports are ``scan_en``, ``scan_in[55:0]`` and ``scan_out[55:0]``
 (Matsu-TFU interface, section 2.1). Each chain starts on the ``scan_in``
 bit of its index and ends on the ``scan_out`` bit of the same index. The
 56 chains hold all 38,595 flops of the macro, the 209 spare flops among
-them, as the flow stitched them in runs tile-route-t and top-route-az.
+them, as the flow stitched them in runs tile-route-u and top-route-bc.
 Release 1.2's own check ``scan_shift`` counted 38,386 flops. The chains
 are listed below.
 
@@ -499,8 +499,8 @@ flops and the clock gates, are timed at 4.0 ns with its 1.0 ns budget.
 ----------
 
 The power at the bench's workload (``func`` mode, 889 ps) is given below
-for release 1.3's build, run top-route-az with the tiles of run
-tile-route-t. It was measured by the own check ``power_corners``. The
+for release 1.4's build, run top-route-bc with the tiles of run
+tile-route-u. It was measured by the own check ``power_corners``. The
 bench's ``+test=workload`` run was simulated on the routed netlists of the
 top and of all sixteen tiles, and sta computed the power flat from its
 activity over the whole run (2,219.8 ns), with each level's parasitics and
@@ -512,28 +512,28 @@ is that of the whole macro.
 ====== ======= ======== ======== ========= =========== ======= ========
 Corner Supply  Total    Tiles    Top cells Top's clock Leakage Current
 ====== ======= ======== ======== ========= =========== ======= ========
-SS     0.63 V  136.2 mW 119.1 mW 17.1 mW   4.3 mW      6.02 mW 216 mA
-TT     0.70 V  159.8 mW 139.3 mW 20.5 mW   5.4 mW      0.74 mW 228 mA
-FF     0.77 V  211.8 mW 185.0 mW 26.8 mW   7.2 mW      0.43 mW 275 mA
+SS     0.63 V  135.5 mW 118.4 mW 17.1 mW   4.3 mW      5.78 mW 215 mA
+TT     0.70 V  159.7 mW 139.3 mW 20.4 mW   5.4 mW      0.70 mW 228 mA
+FF     0.77 V  211.8 mW 185.0 mW 26.7 mW   7.2 mW      0.41 mW 275 mA
 ====== ======= ======== ======== ========= =========== ======= ========
 
-Release 1.2 (run top-route-ay) took 135.2, 158.8 and 210.5 mW by the same
-check, so release 1.3 takes 0.7%, 0.6% and 0.6% more at SS, TT and FF. The
-spares take 0.30 mW of it at TT, nearly all in the clock pins of the spare
-flops (``runs/spares.rst``, section 5). Release 1.1 (run top-route-ae) took
-151.0, 178.8 and 237.2 mW.
+Release 1.3 (run top-route-az) took 136.2, 159.8 and 211.8 mW by the same
+check, and release 1.2 (run top-route-ay) 135.2, 158.8 and 210.5 mW. The
+spares take 0.30 mW at TT in release 1.3's build, nearly all in the clock
+pins of the spare flops (``runs/spares.rst``, section 5). Release 1.1 (run
+top-route-ae) took 151.0, 178.8 and 237.2 mW.
 The leakage is highest at SS because the kit characterizes that corner at
 100 C and FF at 0 C. The top's clock counts the cells of the top whose
 outputs all carry a clock. At least 99.2% of each level's connected pins
 take their activity from the simulation.
 
-Sign-off measures TT only, and gave 171.74 mW for run top-route-az
-(170.69 mW for release 1.2). It counts each tile with the 9.459 mW of the
+Sign-off measures TT only, and gave 171.58 mW for run top-route-bc
+(171.74 mW for release 1.3). It counts each tile with the 9.451 mW of the
 tile's own run, whose activity is that of lane 0 of sample 0
 (``g_lane[0].u_lane``), and adds the top's cells. The tiles take 8.06 to
-9.46 mW each flat at TT, because the lanes of channels 1 to 3 do less work
+9.45 mW each flat at TT, because the lanes of channels 1 to 3 do less work
 (a D32F sample's channels 1 to 3 return constants, and their operand
-fields no longer load), so the tiles sum to 139.3 mW instead of 151.3 mW.
+fields no longer load), so the tiles sum to 139.3 mW instead of 151.2 mW.
 
 10.2 Supply drop
 ----------------
@@ -553,11 +553,11 @@ The measured drops are listed below, at TT.
 =============================================== ======= ============ ============
 Figure                                          VDD     VSS          Run
 =============================================== ======= ============ ============
-Top, sign-off, worst node, each tile's current  1.64%   1.21%        top-route-az
+Top, sign-off, worst node, each tile's current  1.64%   1.21%        top-route-bc
 entering at its pin shapes' centres
-Top, own check ``ir_spread``, worst node, at a  1.00%   1.41%        top-route-az
+Top, own check ``ir_spread``, worst node, at a  1.30%   1.40%        top-route-bc
 vectorless activity of 0.1 for the top's cells
-Tile, sign-off, from its M6 pins                0.30%   0.31%        tile-route-t
+Tile, sign-off, from its M6 pins                0.31%   0.30%        tile-route-u
 =============================================== ======= ============ ============
 
 The top stays within its 2% share and the tile within its 1%, so the macro
@@ -577,9 +577,9 @@ its workload run, and the sign-off goal holds it to 16 cycles at most.
 12. Not checked and open
 ========================
 
-The runs of record, tile-route-t and top-route-az, are release 1.3's
-clean build. It gave SIGNOFF PASS at both levels with the release bars and
-every own check passing. The items below were open in it or were not
+The runs of record, tile-route-u and top-route-bc, are release 1.4's
+build. It gave SIGNOFF PASS at both levels with the release bars and
+every own check passing. The items below are open in it or were not
 checked at all.
 
 - Release 1.1's views (run top-route-ae) were written with the top's
@@ -614,7 +614,8 @@ checked at all.
   all registers, the tiles' among them. The two agree when the tiles
   stand near the strip's mean arrival, as in run top-route-ad; with the
   tiles padded later (run top-route-ab) flat setup from ``res_ready``
-  read -2.85 ps where sign-off read +0.99 ps.
+  read -2.85 ps where sign-off read +0.99 ps. In run top-route-bc flat
+  setup from ``res_ready`` reads +2.5 ps and sign-off's +6.6 ps.
 - The LEF carries no antenna figures for its pins, so the chip's antenna
   check cannot count the macro's side of a net.
 - No DRC was run on the macro abutted to the texture cache, the shader core
@@ -623,41 +624,32 @@ checked at all.
   4.1); it reads shapes only. The LEF does not block the cut layers.
 - Power comes from a zero-delay simulation, so glitch power is left out.
   The pins that the simulation's activity does not reach (at most 0.8%
-  of a level's pins in run top-route-az, listed by the check) take the timer's propagated
+  of a level's pins in run top-route-bc, listed by the check) take the timer's propagated
   activity instead (section 10.1).
 - Electromigration in the M9 pins was not measured.
-- Sign-off's mutants pass at both levels. In runs tile-route-t and
-  top-route-az the survivors are tile 19 and 23 and top 22. Tile 19 and
-  top 22 stand as equivalent by committed comparisons. Tile mutant 23 survives: it
+- Sign-off's mutants pass at both levels. In runs tile-route-u and
+  top-route-bc the survivors are tile 20 and 24 and top 22. Tile 20 and
+  top 22 stand as equivalent by committed comparisons. Tile mutant 24 survives: it
   changes ``res_data`` only while ``res_valid`` is low, inside a core
   reset that cuts a quad, a value that the interface does not define
   (bench README, section 5).
 - The stand-alone SDC files were read back in OpenSTA only.
-- A texel of zero weight, or a level 1 at ``tex_lod_frac`` 0, takes part
-  in the shared exponent (Matsu-TFU specification, sections 3.3 and 3.6,
-  as released). When its exponent lies 6 or more above that of a texel
-  that carries the weight, the result loses low bits: a texel centre of
-  1.5 beside slots of 65,504 gives 1.0, and a lod-0 lookup of 0.0010004
-  under a level 1 of 65,504 gives 0x3A820000 for 0x3A832000. RGBA16F and
-  D32F without compare are affected, and UNORM and compare results are
-  not. The RTL after release 1.3 mends it. Its tile is laid out and signed
-  off (run tile-route-u); its top is not, so no macro view of the mended
-  RTL exists yet.
-- Both sign-off modes hold ``scan_en`` by case analysis, low in ``func``
-  and high in ``shift``, so no path from ``scan_en`` to the scan flops'
-  SE pins or the clock gates' test enables is signed off, and the views
-  carry no ``scan_en`` arc. The flow's own mode times those paths with a
-  multicycle of four ``clk`` cycles and repairs their hold. The same holds
-  for the views and SDC files of earlier releases. The constraints after
-  release 1.3 leave ``scan_en`` free in ``shift``, and the views that the
-  flow writes now carry its arcs. On release 1.3's layout every path from
-  ``scan_en`` meets setup and hold (``runs/scan-enable.rst``), and on the
-  branch's tile (run tile-route-u) sign-off times them in ``shift`` with
-  +1,868.3 ps of setup at SS.
+- Releases 1.0 to 1.3 carry two faults that release 1.4 mends. In them a
+  texel of zero weight, or a level 1 at ``tex_lod_frac`` 0, takes part in
+  the shared exponent, and when its exponent lies 6 or more above that of
+  a texel that carries the weight, the result loses low bits (a texel
+  centre of 1.5 beside slots of 65,504 gives 1.0; RGBA16F and D32F
+  without compare are affected). Their sign-off held ``scan_en`` by case
+  analysis in both modes, so their views carry no ``scan_en`` arc and no
+  path from it was signed off. In release 1.4 such a texel or level takes
+  no part in the exponent (Matsu-TFU specification, sections 3.3, 3.5 and
+  3.6), and ``shift`` leaves ``scan_en`` free: sign-off times every path
+  from it, +1,868.3 ps of setup at SS in the tile and +1,477.7 ps in the
+  top, and the views carry its arcs (section 7).
 - A spare's open output pin is no obstacle to the router, so another
   net's wire may cross it. The trial change of section 13.2 holds every
-  other wire as it stands and cannot move such a wire: on the branch's
-  tile (run tile-route-u) the tile's trial, with cluster 5's inverters,
+  other wire as it stands and cannot move such a wire: on release
+  1.4's tile (run tile-route-u) the tile's trial, with cluster 5's inverters,
   stopped with one M2 short between its new net and net ``_15477_`` on
   the output pin of ``spare_5_inv_large`` (``runs/mended-build.rst``,
   section 3). A change that meets such a wire must free that net as well,
@@ -676,10 +668,8 @@ copies at once. Each spare is named after its cluster and function, as in
 ``spare_channel_4_2_buf_large`` in the top. The spare lists give every
 spare cell with its cell, the centre of its placed outline in um and its
 region, as written by ``flow/scripts/spare_list.py`` from the routed
-databases: the tile's from run tile-route-u of the branch after release
-1.3, and the top's from run top-route-az of release 1.3 until the top is
-built again (release 1.3's lists are those at its commit). They are
-committed as
+databases of runs tile-route-u and top-route-bc (release 1.3's lists
+are those at its commit). They are committed as
 ``views/tfu_lane_spares.txt`` and ``views/matsu_tfu_spares.txt``, copied
 to ``build/views`` by ``make views``, and held equal to each build by
 sign-off's ``rebuilt`` check.

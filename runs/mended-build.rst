@@ -6,8 +6,8 @@
 Matsu-TFU build of the mended RTL and SDC
 ==========================================
 
-This record holds the first layout of both levels after release 1.3's two
-faults were mended: a texel of zero weight, and a level 1 at
+This record holds release 1.4's build, the first layout of both levels
+after release 1.3's two faults were mended: a texel of zero weight, and a level 1 at
 ``tex_lod_frac`` 0, no longer set the shared exponent (Matsu-TFU
 specification, sections 3.3, 3.5 and 3.6), and ``shift`` leaves
 ``scan_en`` free so that sign-off times every path from it (section 11;
@@ -20,7 +20,9 @@ specification, sections 3.3, 3.5 and 3.6), and ``shift`` leaves
 ``make signoff SIGNOFF_THREADS=8`` ran in a fresh clone of commit 469e019
 with an empty build folder, from 01:27 UTC on 2026-12-25. It builds both levels from
 synthesis, runs sign-off of each with ``--release`` and then the own
-checks. Nothing of an earlier build was read. The tile's spare cells
+checks. Nothing of an earlier build was read. The top's route repair
+failed in that build and was mended twice (sections 4.2 to 4.4); the
+build went on from the top's routed database (section 4.5). The tile's spare cells
 land at other places in the new layout, so the tile's spare list was
 committed again as the build wrote it (section 2.2) before the tile's
 sign-off read it.
@@ -196,22 +198,155 @@ It reached 0 markers in 1,610 s (94 after its first pass, 1 from the
 seventh, 0 at the end), and its check, with the blockages gone, left 0
 in 795 s. The stage passed and wrote the top's repaired database.
 
-The top's ECO, final stage, GDS, views and sign-off did not run on it,
-and no own check ran.
+4.5 ECO to views, run top-route-bc
+----------------------------------
+
+The session that ran the repair ended after it. The next one cloned
+commit 42c7ba2 afresh into the same path and linked it to the surviving
+build folder. The flow's stage stamps, which hold the content of each
+stage's inputs, matched for every stage up to the repair, so ``make
+top-gds top-abstract THREADS=8 TOP_ROUTE_THREADS=8`` went on from the
+repaired database. The commits after 469e019 change the repair script and
+documents only, and the repair is the one stage whose inputs they change.
+
+========================= ========== ========== ========== ========== ==========
+Stage                     Setup SS   Hold FF    Cells      Area um2   Time, s
+========================= ========== ========== ========== ========== ==========
+ECO, before               -21.8      -5.4                             77
+ECO                       +6.5       +4.9       23,378     3,782.0    1,667
+Final                     +6.5       +8.2       23,378     3,782.0    185
+Release 1.3, ECO before   -21.3      -4.4
+Release 1.3, final        +6.2       +8.2       23,402     3,785.6
+========================= ========== ========== ========== ========== ==========
+
+Slacks in ps, as the flow's stages report them on their own extraction.
+The ECO's first setup round swapped 180 cells to SLVT for the 102
+endpoints short of its +5 ps aim, and its second 25 for 10 endpoints,
+205 in all (243 in release 1.3). Its hold round found 11 endpoints short
+of +5 ps and swapped none; 17 hold endpoints took buffers (22 in release
+1.3). The ECO's detailed route ended with 0 violations. The worst setup
+path after the final stage runs from ``res_ready`` to tile 15, +6.45 ps,
+then ``scan_in[28]`` to tile 9, +6.62 ps: the two inputs that were worst
+after global routing (section 4.1). The GDS, spare list, LEF and the
+three corners' views took 31, 10, 16 and 359 to 387 s each.
+
+The top's spare list holds the same 1,346 instances of the same cells as
+release 1.3's; 283 of them moved, by 0.29 um at the median and 2.53 um at
+most. It was committed as the build wrote it (``views/matsu_tfu_spares.txt``,
+commit c760204) before the top's sign-off read it. ``make views`` wrote
+the macro's LEF and pin order byte for byte as the committed
+``views/matsu_tfu.lef`` and ``views/matsu_tfu_pins.txt``, which are release
+1.1's. The ``shift`` mode's SDC gives ``scan_en`` an input delay for
+1,477.2 ps of setup and 37.9 ps of hold.
+
+.. image:: ../doc/images/matsu_tfu_route_bc.png
+   :width: 300
+
+The picture shows run top-route-bc's routed top as its final stage drew
+it.
 
 .. image:: ../doc/images/tfu_lane_route_u.png
    :width: 600
 
 The picture shows run tile-route-u's routed tile as the flow drew it.
 
-5. Not done in this build
+4.6 Sign-off
+------------
+
+In the new clone, a dry run of ``make signoff`` (``make -n``) ran the
+sign-off commands of its recipe, since the recipe calls make itself: the
+tile's sign-off ran again with ``--release`` on run tile-route-u and gave
+``SIGNOFF PASS tfu_lane: 28 passed`` with the figures of section 2.3,
+``record`` passing 21 of 21 (27 minutes). The top's sign-off that
+followed it, with no final database, was stopped.
+
+Once the views were written, ``signoff run signoff/matsu_tfu.toml -j 12
+--release`` ran on run top-route-bc in 59 minutes with nothing else
+running. Its closing lines were:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS matsu_tfu: 31 passed; not applicable: frozen, antenna, faults
+
+``record`` held the top's figures to ``runs/signoff.csv`` as committed
+for release 1.3, so the file was not renewed.
+
+============================ ============== ==============
+Figure                       Release 1.3    top-route-bc
+============================ ============== ==============
+Setup at SS, ps              +6.2           +6.6
+Hold at FF, ps               +8.2           +8.2
+Setup from ``scan_en``,      not timed in   +1,477.7
+shift, SS, ps                sign-off
+Port skew, ``clk``, SS, ps   19.2           16.4
+Drop, VDD and VSS            1.64%, 1.21%   1.64%, 1.21%
+Cell area, um2               3,785.6        3,782.0
+Wire length, um              284,958        284,539
+``power_mw``                 171.74         171.58
+Mutant survivors             22             22
+============================ ============== ==============
+
+The worst setup path at SS runs from ``res_ready`` to tile 15's
+``res_ready`` pin, the worst hold at FF along a scan chain of sample
+slice 1. Setup from ``scan_en`` in ``shift`` is worst into tile 12. The
+bench's 11 runs passed on the top, with 100% of lines and branches
+covered, and 29 of 30 drawn mutants caught (5 others proved equivalent).
+The deck's DRC ran on 198 of the die's 989 windows, as drawn by
+sign-off.
+
+5. Own checks
+=============
+
+``make own-checks OWN_THREADS=4 OWN_PARALLEL=3 OWN_POWER_JOBS=3`` ran on
+both levels' sign-off outputs in the same clone, in 61 minutes, after the
+top's sign-off. All eleven passed (``OWN PASS``); the clean CI run of
+commit c760204 (11 of 11 steps, empty HOME) ran beside them.
+
+================= ======================================================= ===============
+Check             Result                                                  Release 1.3
+================= ======================================================= ===============
+``flat_timing``   PASS: setup +2.5 ps at SS, from ``res_ready`` to tile   +6.2; +22.4,
+                  15's FIFO; hold +24.6, +13.6 and +8.2 ps at SS, TT and  +12.8, +6.8
+                  FF; from ``scan_en`` in ``shift`` +1,473.5 ps of setup
+                  and +45.2 ps of hold at worst; tile views at most 0.3
+                  ps optimistic
+``clock_tree``    PASS: flat ``clk`` 514.9 ps at SS, skew 48.2 ps, port   513.9, 51.1,
+                  registers within 18.0 ps, trunk 273.8 ps, views within  25.0, 274.1
+                  0.00 ps
+``power_corners`` PASS: 135.5, 159.7 and 211.8 mW at SS, TT and FF        136.2, 159.8,
+                                                                          211.8
+``scan_shift``    PASS: tile 3 chains of 695; top 56 chains of 86 to 736, same
+                  38,595 flops
+``liberty_views`` PASS: 0.7 ps at SS, TT and FF                           0.7
+``ir_spread``     PASS: 1.30% on VDD, 1.40% on VSS                        1.00%, 1.41%
+``array``         PASS: 4 copies at 226.8 x 432.0 um                      same
+``slvt_share``    PASS: tile 6.9%, top 4.0%, flat 6.7%                    8.2, 4.1, 7.9
+``outline``       PASS: 194.40 x 23.49 um tile, 224.64 x 424.71 um macro, same
+                  603 and 4,142 targets met
+``x_after_reset`` PASS                                                    PASS
+``spares``        PASS: tile 11 clusters, 23.9 um2; top 94 clusters,      same
+                  101.1 um2, worst distance 21.9 um
+================= ======================================================= ===============
+
+Flat setup at SS (+2.5 ps) lies below sign-off's +6.6 ps on the same
+path, from ``res_ready``: flat timing counts the port's input delay from
+the register nearest the mean arrival of all registers, the tiles'
+among them, and sign-off from a register of the west strip (integration
+notes, section 12). The next flat path, from ``scan_in[28]`` into tile 9,
+has +2.6 ps. The worst drop of ``ir_spread`` on VDD moved from 1.00% to
+1.30%, at a buffer of the west strip (10.3, 43.2) um. The tile's SLVT
+share fell from 8.2% to 6.9% with the tile's new placement.
+
+The tile's start utilization, by the formula of
+``flow/scripts/check_targets.py`` read on the tile's databases, is 57.8%
+of logic placed (58.7% with spares, taps and ties) and 61.7% routed
+(62.6%); the floorplan's figure with scan flops is 57.9%.
+
+6. Not done in this build
 =========================
 
-- The top of the mended RTL is routed clean after its repair (run
-  top-route-bc), but has no ECO, GDS, views or sign-off, and no own check
-  ran on the build. The top's figures in ``runs/signoff.csv`` stay those
-  of release 1.3.
 - The top's trial change did not run on this build, and the tile's
   stopped (section 3).
-- ``runs/signoff.csv`` was not renewed: the tile's figures lie within its
-  2% bounds, and the top has none.
+- ``runs/signoff.csv`` was not renewed: both levels' figures lie within
+  its 2% bounds, and it stays as release 1.3's runs wrote it.

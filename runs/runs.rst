@@ -875,7 +875,7 @@ Records of the runs that decided something are listed below the table.
    * - tile-route-u
      - 469e019, clean build (mended RTL and SDC; spare list renewed in
        a691c8e)
-     - sign-off: SIGNOFF PASS, 28 checks with ``--release``
+     - sign-off: SIGNOFF PASS, 28 checks with ``--release`` (release 1.4)
      - 9.8
      - 0
      - 9.0
@@ -906,15 +906,17 @@ Records of the runs that decided something are listed below the table.
      - 23,361
      - 3,781
    * - top-route-bc
-     - top-route-ba's routed database, route repair of commit 89897aa
-     - route repair: 0 markers, and 0 in its check; no ECO or sign-off yet
-     - n/a
-     - n/a
-     - n/a
+     - top-route-ba's routed database, route repair of commit 89897aa;
+       spare list renewed in c760204
+     - sign-off: SIGNOFF PASS, 31 checks with ``--release``; every own
+       check passes (release 1.4)
+     - 6.6
+     - 0
+     - 8.2
      - 1
      - 0
-     - 23,361
-     - 3,781
+     - 23,378
+     - 3,782
 
 Records:
 
@@ -962,6 +964,7 @@ Records:
 - scan-enable.rst: the scan enable timed in ``shift`` at both levels on
   the layout of the release 1.3 build, before and after the constraints'
   change, with the views and own checks that carry its arcs.
-- mended-build.rst: the first build of the mended RTL and constraints
-  (runs tile-route-u and top-route-ba to top-route-bc), the tile's sign-off,
-  the tile's trial change on it and the top's route repair.
+- mended-build.rst: release 1.4's build of the mended RTL and
+  constraints (runs tile-route-u and top-route-ba to top-route-bc), the
+  tile's trial change on it, the top's route repair, both levels'
+  sign-off and the own checks.
