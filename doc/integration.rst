@@ -646,6 +646,12 @@ checked at all.
   3.6), and ``shift`` leaves ``scan_en`` free: sign-off times every path
   from it, +1,868.3 ps of setup at SS in the tile and +1,477.7 ps in the
   top, and the views carry its arcs (section 7).
+- A texel of zero weight in RGBA8 or RGBA16 gets m = 0 inside the lane,
+  where the table of the Matsu-TFU specification, section 3.2, gives
+  m = v x 257 or m = v for every UNORM texel. Its weighted product is 0
+  either way, so no result differs; the lane's internal mantissa differs
+  from the table, which section 3.3 states for the zero weight of a float
+  texel only.
 - A spare's open output pin is no obstacle to the router, so another
   net's wire may cross it. The trial change of section 13.2 holds every
   other wire as it stands and cannot move such a wire: on release
