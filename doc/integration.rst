@@ -658,7 +658,7 @@ checked at all.
   1.4's tile (run tile-route-u) the tile's trial, with cluster 5's inverters,
   stopped with one M2 short between its new net and net ``_15477_`` on
   the output pin of ``spare_5_inv_large`` (``runs/mended-build.rst``,
-  section 3). A change that meets such a wire must free that net as well,
+  section 3.1). A change that meets such a wire must free that net as well,
   or take another cluster's spare.
 
 13. Spare cells and metal-only changes
@@ -748,3 +748,10 @@ setup paths at SS, with the inverters of that slice's cluster 5.
   ``power_mw`` as released.
 - The own check ``clock_tree`` on both changes together passes, within
   0.08 ps of the released build at every flop.
+
+On release 1.4's layout (runs tile-route-u and top-route-bc) the top's
+trial, with cluster 2 of slice 3 on net ``g_sample[3].u_slice/_2035_``,
+routed with no violation, changed no other net or cell and gives
+``SIGNOFF PASS matsu_tfu: 32 passed`` with the ``[frozen]`` table, setup
++6.6 ps and hold +8.2 ps as released. The tile's trial stops with one M2
+short (section 12). ``clock_tree`` was not run on these trials.

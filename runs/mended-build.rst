@@ -90,8 +90,11 @@ mutant survivors are the same two mutants of release 1.3, renumbered by
 the new RTL's draw: 20 in ``rtl/weighted_sum.sv`` line 78 and 24 in
 ``rtl/probe_accumulator.sv`` line 63.
 
-3. Trial change on the new tile
-===============================
+3. Trial changes on the new build
+=================================
+
+3.1 Tile
+--------
 
 ``make trial-tile TRIAL_THREADS=4`` ran on run tile-route-u's database,
 unchanged since release 1.3's commit except for the layout that it reads.
@@ -104,8 +107,44 @@ whose wire crosses the spare's open output pin on M2; a spare's open pin
 is no obstacle to the router, and the trial's method holds every other
 wire as it stands, so it cannot move that wire. On release 1.3's layout
 the same method routed both levels' changes with no violation
-(``runs/spares.rst``, section 3). The trial of the top was not run on
-this build. The integration notes list the weakness (section 12).
+(``runs/spares.rst``, section 3). The integration notes list the
+weakness (section 12).
+
+3.2 Top
+-------
+
+``make trial-top TRIAL_THREADS=8`` ran on run top-route-bc's database in
+the clone of the release build, after the own checks. Its change session
+found 250 slice cells on the 20 worst setup paths at SS, whose worst
+slack it read as -5.56 ps: that session reads the SDC before the released
+parasitics, so the input budgets rest on the clock arrivals before
+extraction (``runs/spares.rst``, section 3.2); the final stage reads
++6.5 ps. It chose cluster ``g_sample[3].u_slice/spare_2``, 0.5 um from
+the nearest cell of those paths, and net ``g_sample[3].u_slice/_2035_``
+to ``g_sample[3].u_slice/_3203_/A`` (+142.3 ps of setup, +39.4 ps of
+hold), 0.3 um from them.
+
+=============================== ==========================================
+Step                            Top
+=============================== ==========================================
+Change, s                       101
+Nets held                       24,294 (492,494 shapes)
+Route, s                        75 (54 routing), 0 violations, 0 open nets
+Assemble, s                     36; 5 nets spliced
+Untouched nets changed          0 of 24,326
+Cells moved                     0
+Final stage, s                  121
+Setup at SS / hold at FF, flow  +6.5 / +8.2 ps (released: the same)
+=============================== ==========================================
+
+``make trial-top-signoff SIGNOFF_THREADS=12`` (52 minutes, with nothing
+else running) gives ``SIGNOFF PASS matsu_tfu: 32 passed``. ``frozen``
+passes its 5 items (base layers, clock tree, pins, pin order and outline
+as in run top-route-bc's database) and ``record`` its 23: setup +6.6 ps
+at SS and hold +8.2 ps at FF as released, ``power_mw`` 171.58 mW as
+released, wire length 284,547 um against 284,539 um. ``make trial-own``
+was not run on this build, and the tile's trial, which stops (section
+3.1), has no sign-off.
 
 4. Top, runs top-route-ba to top-route-bc
 ============================================
@@ -346,7 +385,7 @@ of logic placed (58.7% with spares, taps and ties) and 61.7% routed
 6. Not done in this build
 =========================
 
-- The top's trial change did not run on this build, and the tile's
-  stopped (section 3).
+- The tile's trial change stopped (section 3.1); ``make trial-own`` did
+  not run on this build.
 - ``runs/signoff.csv`` was not renewed: both levels' figures lie within
   its 2% bounds, and it stays as release 1.3's runs wrote it.
